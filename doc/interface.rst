@@ -1,0 +1,748 @@
+Quailfinch-MD interface
+=======================
+
+Quailfinch-MD receives, for every 64x64 luma superblock, one motion-compensated
+prediction per reference frame (last, golden, altref) at each of four partition
+depths, together with the superblock's source pixels. It returns one decision
+record for each of the 85 partition nodes, naming the best of five inter
+candidates and its cost. Software programs the frame's probabilities, sign
+biases and lambdas through a register port. This document specifies what is
+seen at the ports and registers. The block's structure is described in the
+plan.
+
+Ports
+-----
+
+All signals are active high unless the name ends in ``_n``. Inputs are
+registered at the pins, and every output comes straight from a flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - 1
+     - in
+     -
+     - south
+     - core clock, 1.55 GHz (0.645 ns)
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - south
+     - core reset, active low
+   * - ``reg_clk``
+     - 1
+     - in
+     -
+     - south
+     - register port clock, 250 MHz (4.0 ns), asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - 1
+     - in
+     - async
+     - south
+     - register port reset, active low
+   * - ``pred_valid``
+     - 1
+     - in
+     - ``clk``
+     - west
+     - prediction beat offered
+   * - ``pred_data``
+     - 768
+     - in
+     - ``clk``
+     - west
+     - prediction beat
+   * - ``pred_ready``
+     - 1
+     - out
+     - ``clk``
+     - west
+     - prediction beat accepted
+   * - ``src_valid``
+     - 1
+     - in
+     - ``clk``
+     - west
+     - source beat offered
+   * - ``src_data``
+     - 64
+     - in
+     - ``clk``
+     - west
+     - source beat, one row of 8 pixels
+   * - ``src_header``
+     - 32
+     - in
+     - ``clk``
+     - west
+     - superblock header, driven on every source beat
+   * - ``src_ready``
+     - 1
+     - out
+     - ``clk``
+     - west
+     - source beat accepted
+   * - ``dec_valid``
+     - 1
+     - out
+     - ``clk``
+     - east
+     - decision record offered
+   * - ``dec_data``
+     - 64
+     - out
+     - ``clk``
+     - east
+     - decision record
+   * - ``dec_ready``
+     - 1
+     - in
+     - ``clk``
+     - east
+     - decision record accepted
+   * - ``reg_req``
+     - 1
+     - in
+     - ``reg_clk``
+     - south
+     - register request
+   * - ``reg_we``
+     - 1
+     - in
+     - ``reg_clk``
+     - south
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - 12
+     - in
+     - ``reg_clk``
+     - south
+     - register word address
+   * - ``reg_wdata``
+     - 32
+     - in
+     - ``reg_clk``
+     - south
+     - write data
+   * - ``reg_ack``
+     - 1
+     - out
+     - ``reg_clk``
+     - south
+     - request acknowledge
+   * - ``reg_rdata``
+     - 32
+     - out
+     - ``reg_clk``
+     - south
+     - read data, valid while ``reg_ack`` is 1
+   * - ``scan_en``
+     - 1
+     - in
+     - test
+     - south
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - 16
+     - in
+     - test
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - 16
+     - out
+     - test
+     - south
+     - scan chain outputs, 0 while ``scan_en`` is 0
+
+Streams
+-------
+
+The three streams use the same valid/ready rule. A beat is transferred at a
+rising edge of ``clk`` at which both valid and ready are 1. A sender that has
+raised valid holds the beat and valid until the transfer. Ready may rise or
+fall in any cycle, independently of valid. The two west streams are
+independent: a sender must never wait for one stream's ready before offering
+the other stream's beats.
+
+Prediction beats
+~~~~~~~~~~~~~~~~
+
+A prediction beat carries 32 pixels of each reference, an 8x4 region of the
+superblock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - reference
+   * - 255:0
+     - last
+   * - 511:256
+     - golden
+   * - 767:512
+     - altref
+
+Within each 256-bit field, pixel ``(y, x)`` of the region (``y`` from 0 to 3,
+``x`` from 0 to 7) is the unsigned byte at bits ``8 * (8y + x) + 7`` down to
+``8 * (8y + x)``.
+
+A depth is 128 beats. The superblock is cut into 64 blocks of 8x8, taken in
+raster order, and each block is sent as its top half (rows 0 to 3) and then
+its bottom half (rows 4 to 7). Beat ``b`` of a depth therefore covers block
+``b div 2``, at block row ``(b div 2) div 8`` and block column
+``(b div 2) mod 8``, and half ``b mod 2``. A superblock is depth 0 (one 64x64
+node), depth 1 (four 32x32 nodes), depth 2 (sixteen 16x16 nodes) and depth 3
+(sixty-four 8x8 nodes), in that order, 512 beats in all. Each depth carries
+the prediction made with that depth's partition, so the same source pixel
+appears once in every depth. The prediction stream has no framing signal. It
+is framed by count, and superblock ``n`` of the prediction stream belongs to
+superblock ``n`` of the source stream.
+
+Source beats
+~~~~~~~~~~~~
+
+A source beat is one row of 8 pixels, pixel ``x`` in bits ``8x + 7`` down to
+``8x``. The eight rows of each 8x8 block follow in order, with the blocks in
+raster order, so that 512 beats make a superblock. Source beats ``4w`` to
+``4w + 3`` therefore cover the same 8x4 region as prediction beat ``w`` of
+every depth.
+
+``src_header`` is driven on every source beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 6:0
+     - ``column``
+     - superblock column in the frame, 0 to 127
+   * - 13:7
+     - ``row``
+     - superblock row in the frame, 0 to 127
+   * - 16:14
+     - ``segment``
+     - segment of the superblock, selects its lambda
+   * - 17
+     - ``pass``
+     - 0 for the lookahead pass, 1 for the final pass
+   * - 18
+     - ``frame_start``
+     - the superblock is the first of a frame and pass
+   * - 19
+     - ``start``
+     - 1 on the first beat of a superblock, 0 on the other 511
+   * - 20
+     - ``tile_left``
+     - the superblock is the first column of a tile
+   * - 31:21
+     -
+     - reserved, ignored
+
+The header fields of the beat with ``start`` set apply to the whole
+superblock. The other beats' fields are ignored, except ``start``.
+
+Order of superblocks
+~~~~~~~~~~~~~~~~~~~~
+
+Superblocks of one frame and pass arrive in VP9 coding order: tile by tile,
+and in raster order within each tile. The first superblock of a frame and
+pass has ``frame_start`` set and is at row 0, column 0. All superblocks of
+one frame and pass arrive before the next frame start, and a pass is a frame
+of its own, so the lookahead and final passes of a frame never interleave.
+The first superblock after ``rst_n`` must be a frame start.
+
+A superblock's source should be offered ahead of its predictions. The block
+can hold the source of at most two superblocks, and it takes the source of
+superblock ``n + 1`` from the moment that the depth-3 reads of superblock
+``n - 1`` begin, which is up to one superblock and a quarter ahead of
+superblock ``n + 1``'s predictions. The latency figure below holds when the
+source is that far ahead.
+
+Framing error
+~~~~~~~~~~~~~
+
+The unit counts source beats. A framing error is a beat with ``start`` set
+at any count but 0, a beat with ``start`` clear at count 0, or a first
+superblock after ``rst_n`` without ``frame_start``. On a framing error the
+unit sets ``STATUS.FRAMING_ERROR``, takes the offending beat and discards it,
+and then holds both ``pred_ready`` and ``src_ready`` low until ``rst_n``.
+Superblocks whose predictions and source were complete before the error are
+decided and their records are sent. The unit does not resynchronize by
+itself, because the prediction stream is framed by count alone and could
+not be paired again with its source. Software recovers by reading the
+status, asserting ``rst_n`` and restarting both streams at a frame start.
+
+Decision records
+~~~~~~~~~~~~~~~~
+
+One 64-bit record is sent for each node, in the order in which the nodes
+are decided: superblock by superblock, depth 0 to 3, and nodes of a depth in
+raster order. Node ``i`` of depth ``d`` lies at node row ``i div 2^d`` and
+node column ``i mod 2^d``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 2:0
+     - ``candidate``
+     - the winner, coded as in the candidate table
+   * - 4:3
+     - ``depth``
+     - 0 to 3
+   * - 10:5
+     - ``node``
+     - node index within the depth
+   * - 35:11
+     - ``cost``
+     - the winner's cost
+   * - 42:36
+     - ``column``
+     - superblock column, from the header
+   * - 49:43
+     - ``row``
+     - superblock row, from the header
+   * - 50
+     - ``pass``
+     - from the header
+   * - 53:51
+     - ``segment``
+     - from the header
+   * - 54
+     - ``frame_start``
+     - from the header
+   * - 63:55
+     -
+     - 0
+
+Candidates
+~~~~~~~~~~
+
+The frame's sign biases select a fixed reference and two variable ones, as
+in VP9: the reference whose bias differs from the other two is the fixed
+reference, and the other two, in the order last, golden, altref, are
+variable references 0 and 1. If all three biases are equal, compound
+prediction is disabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - candidate
+     - prediction
+   * - 0
+     - last
+     - last
+   * - 1
+     - golden
+     - golden
+   * - 2
+     - altref
+     - altref
+   * - 3
+     - compound 0
+     - ``(f + v0 + 1) >> 1`` of the fixed and variable reference 0
+   * - 4
+     - compound 1
+     - ``(f + v1 + 1) >> 1`` of the fixed and variable reference 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - last, golden, altref bias
+     - fixed
+     - variable 0
+     - variable 1
+   * - last equals golden, altref differs
+     - altref
+     - last
+     - golden
+   * - last equals altref, golden differs
+     - golden
+     - last
+     - altref
+   * - golden equals altref, last differs
+     - last
+     - golden
+     - altref
+
+Decision rule
+-------------
+
+The decision of every node is a pure function of the inputs and the
+parameter set, so it can be computed by a reference model from the streams
+alone.
+
+Distortion
+~~~~~~~~~~
+
+For each candidate ``c`` and each 4x4 block of the node, the difference
+``D = source - prediction`` (signed) is transformed as ``T = H D H``, with
+the 4x4 Hadamard matrix ``H`` whose rows are (1, 1, 1, 1), (1, 1, -1, -1),
+(1, -1, -1, 1) and (1, -1, 1, -1). The block's SATD is the sum of the 16
+absolute values of ``T``, without scaling. The node's distortion
+``satd[c]`` is the sum over its 4x4 blocks, at most 24 bits.
+
+Rate
+~~~~
+
+The parameter set holds 20 probabilities, each the VP9 probability (1 to
+255, in 256ths) that its bit is 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - VP9 syntax element
+     - bit value 1 means
+   * - 0 to 4
+     - ``comp_mode`` (comp_inter), by its context 0 to 4
+     - compound
+   * - 5 to 9
+     - ``comp_ref``, by its context
+     - variable reference 1
+   * - 10 to 14
+     - ``single_ref_p1``, by its context
+     - golden or altref
+   * - 15 to 19
+     - ``single_ref_p2``, by its context
+     - altref
+
+The cost table maps a probability ``p`` to the cost of a 0 bit, ``T[p].zero``
+(bits 15:0 of entry ``p``), and of a 1 bit, ``T[p].one`` (bits 31:16). At
+a commit the 40 bit costs ``B[i][v]`` (index ``i``, bit value ``v``) are
+looked up. For each superblock, each bit cost is scaled by the lambda of the
+superblock's segment with the fixed-width product ``Q``:
+
+.. code-block:: text
+
+   Q(L, B) = sum over j = 1..15 of  B[j] ? (L >> (16 - j)) : 0
+           + (popcount over j = 0..15 of (B[j] & L[15 - j]) + 4) >> 1
+
+``L`` and ``B`` are 16 bits and ``Q`` is at most 65,529. The first sum
+keeps the partial products of weight 2^16 and above of ``L * B``. The
+second term is the compensation bias of a fixed-width multiplier after
+Cho, Kim, Yoo and Chung, "Sign-Extension Overhead Reduction by
+Propagated-Carry Selection", section III: the partial products of weight
+2^15 are counted, and the constant 4 is the rounded expectation of the
+lower columns (3.5 for uniform bits) plus the rounding half. ``Q`` is within
+a few units of ``L * B / 65536``. The scaled costs are ``S[i][v] = Q(lambda,
+B[i][v])``.
+
+With contexts ``cm`` (comp_mode), ``cr`` (comp_ref), ``p1`` and ``p2`` for
+the node, the rate of each candidate is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidate
+     - rate, compound enabled
+     - rate, compound disabled
+   * - last
+     - ``S[cm][0] + S[10+p1][0]``
+     - ``S[10+p1][0]``
+   * - golden
+     - ``S[cm][0] + S[10+p1][1] + S[15+p2][0]``
+     - ``S[10+p1][1] + S[15+p2][0]``
+   * - altref
+     - ``S[cm][0] + S[10+p1][1] + S[15+p2][1]``
+     - ``S[10+p1][1] + S[15+p2][1]``
+   * - compound 0
+     - ``S[cm][1] + S[5+cr][0]``
+     - not a candidate
+   * - compound 1
+     - ``S[cm][1] + S[5+cr][1]``
+     - not a candidate
+
+The cost of a candidate is ``satd[c] + rate[c]``, at most 25 bits. The
+winner is the candidate with the least cost, and of equal costs the one
+with the lowest code.
+
+Neighbors
+~~~~~~~~~
+
+Each depth is decided as if the whole superblock were split at that depth,
+so a node's neighbors are the nodes of the same depth above it and to its
+left. A neighbor is described by its winner.
+
+- Above: the node one row up in the same superblock. For the top row it is
+  the bottom-row node, in the same column and depth, of the superblock
+  above in the same pass, and it is unavailable when the superblock's
+  ``row`` is 0.
+- Left: the node one column to the left in the same superblock. For the
+  left column it is the right-column node, in the same row and depth, of
+  the previous superblock of the stream. It is unavailable when the
+  superblock's ``column`` is 0 or ``tile_left`` is set, and for the first
+  superblock after ``rst_n``.
+
+VP9 makes the left neighbor unavailable at every tile's first column, and
+an 8K frame has at least two tile columns, so the sender must set
+``tile_left`` there.
+
+Contexts
+~~~~~~~~
+
+The contexts follow the reference-frame context rules of the VP9 bitstream
+specification for comp_mode, comp_ref, single_ref_p1 and single_ref_p2.
+Every candidate is an inter block, so the rules for intra neighbors drop
+out. In the rules below ``A`` is the above neighbor and ``L`` the left one.
+A neighbor is single (code 0 to 2, reference ``ref``) or compound (code 3
+or 4, references ``fixed`` and ``var``, its variable reference). ``has(X,
+r)`` is true when ``X`` uses reference ``r``. ``F`` is the fixed reference
+and ``V0`` and ``V1`` are the variable ones.
+
+comp_mode:
+
+.. code-block:: text
+
+   both available:
+     A and L single:       cm = (A.ref == F) xor (L.ref == F)
+     A single, L compound: cm = 2 + (A.ref == F)
+     L single, A compound: cm = 2 + (L.ref == F)
+     both compound:        cm = 4
+   one available (E):      cm = E single ? (E.ref == F) : 3
+   none:                   cm = 1
+
+comp_ref, with ``v(X) = X.ref`` for a single ``X`` and ``X.var`` for a
+compound one:
+
+.. code-block:: text
+
+   both available:
+     v(A) == v(L) == V1:          cr = 0
+     else A and L single:         cr = ((v(A) == F and v(L) == V0) or
+                                        (v(L) == F and v(A) == V0)) ? 4
+                                      : v(A) == v(L) ? 3 : 1
+     else one single (S), one compound (C):
+                                  cr = (v(C) == V1 and v(S) != V1) ? 1
+                                      : (v(S) == V1 and v(C) != V1) ? 2 : 4
+     else both compound:          cr = v(A) == v(L) ? 4 : 2
+   one available (E):             cr = E compound ? 4 * (v(E) != V1)
+                                                  : 3 * (E.ref != V1)
+   none:                          cr = 2
+
+single_ref_p1:
+
+.. code-block:: text
+
+   both available:
+     both compound:               p1 = 1 + (has(A, last) or has(L, last))
+     one single (S), one compound (C):
+                                  p1 = S.ref == last ? 3 + has(C, last)
+                                                     : has(C, last)
+     both single:                 p1 = 2 * (A.ref == last) + 2 * (L.ref == last)
+   one available (E):             p1 = E single ? 4 * (E.ref == last)
+                                                : 1 + has(E, last)
+   none:                          p1 = 2
+
+single_ref_p2:
+
+.. code-block:: text
+
+   both available:
+     both compound:               p2 = A.code == L.code
+                                       ? 3 * (has(A, golden) or has(L, golden)) : 2
+     one single (S), one compound (C):
+                                  p2 = S.ref == golden ? 3 + has(C, golden)
+                                     : S.ref == altref ? has(C, golden)
+                                     : 1 + 2 * has(C, golden)
+     both single:
+       A.ref == last and L.ref == last:  p2 = 3
+       one of them last (other O):       p2 = 4 * (O.ref == golden)
+       neither last:                     p2 = 2 * (A.ref == golden) + 2 * (L.ref == golden)
+   one available (E):
+     E single and E.ref == last:  p2 = 2
+     E single:                    p2 = 4 * (E.ref == golden)
+     E compound:                  p2 = 3 * has(E, golden)
+   none:                          p2 = 2
+
+Registers
+---------
+
+``reg_addr`` is a word address. Reads of unlisted addresses return 0, and
+writes to them or to read-only fields are ignored. Every field is reset by
+``rst_n``, except the cost table, which is memory and keeps its contents.
+``reg_rst_n`` resets no register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - function
+   * - 0x000
+     - ``CONTROL``
+     - 0 ``ARM``
+     - read, write 1 to set
+     - 0
+     - the shadow set is complete and may be committed; cleared by the commit
+   * - 0x001
+     - ``STATUS``
+     - 0 ``FRAMING_ERROR``, 1 ``ACTIVE_SET``
+     - read
+     - 0
+     - framing error seen since ``rst_n``; index of the set last committed
+   * - 0x002
+     - ``SIGN_BIAS``
+     - 2:0
+     - read, write
+     - 0
+     - sign bias of last (bit 0), golden (bit 1) and altref (bit 2)
+   * - 0x003
+     - ``LEAD_LIMIT``
+     - 9:0
+     - read, write
+     - 640
+     - most prediction beats held in the ring that are not yet read
+   * - 0x010 to 0x017
+     - ``LAMBDA[s]``
+     - 15:0
+     - read, write
+     - 0
+     - lambda of segment ``s``, SATD per unit of bit cost with 16 fraction bits
+   * - 0x020 to 0x033
+     - ``PROB[i]``
+     - 7:0
+     - read, write
+     - 0
+     - probability ``i`` of the rate table
+   * - 0x100 to 0x1FF
+     - ``COST_TABLE[p]``
+     - 31:0
+     - read, write
+     - memory
+     - ``T[p].zero`` in bits 15:0 and ``T[p].one`` in bits 31:16
+
+``SIGN_BIAS``, ``LAMBDA`` and ``PROB`` form the shadow set. ``LEAD_LIMIT``
+acts at once. A value below 2 acts as 2. With the reset value the
+prediction stream may fill the whole ring.
+
+Register port protocol
+~~~~~~~~~~~~~~~~~~~~~~
+
+The port is a four-phase handshake in ``reg_clk``. The requester drives
+``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds
+them until ``reg_ack`` is 1. The unit then holds ``reg_ack`` at 1, with
+``reg_rdata`` valid for a read, until it sees ``reg_req`` at 0, and then
+lowers ``reg_ack``. The next request may be raised once ``reg_ack`` is seen
+at 0. Every access is carried out in ``clk`` in one cycle, except a cost
+table access during a conversion, which waits for it. An access takes
+about 10 ``reg_clk`` cycles.
+
+Frame parameters and commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software writes the next frame's shadow set and then sets ``ARM``. It must
+not write the shadow set again until it has read ``ARM`` as 0. The unit
+holds two active sets, and each superblock uses one of them. When a
+frame-start superblock's header is taken, the unit waits until ``ARM`` is
+1 and until the last superblock that uses the idle set has been decided.
+It then copies the shadow set into the idle set in one cycle (the commit),
+clears ``ARM``, and looks up the 40 bit costs of the new set in the cost
+table, one probability a cycle. The frame-start superblock and all that
+follow it use the new set. Its first read waits for the commit, the
+lookup and the scaling of its costs, about 70 cycles in all. Nothing is
+drained.
+
+Outcomes where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - a register write in the commit cycle
+     - the copy takes the shadow set as it was before the write, and the write
+       then lands in the shadow set; a write of ``ARM`` leaves it set
+   * - a frame start taken while ``ARM`` is 0
+     - the frame-start superblock and all later ones wait, and the commit
+       takes place in the cycle after ``ARM`` is set
+   * - a cost-table access from the port and a conversion
+     - the conversion has priority, and the access is carried out entirely
+       before or entirely after it; which one is free
+   * - a read and a write of one ring bank in one cycle
+     - never issued: the write goes first and the read waits one cycle
+   * - a source write and a read of one source bank in one cycle
+     - never issued: the read goes first and the write waits
+   * - records under east backpressure
+     - records wait in the record buffer, at most two superblocks; then the
+       reads stop, the ring fills, and ``pred_ready`` and ``src_ready`` fall;
+       no record is lost or reordered
+   * - a write to ``LEAD_LIMIT`` while the ring holds more beats
+     - no beat is lost; ``pred_ready`` stays low until the reads bring the
+       ring below the new limit
+
+Resets
+------
+
+Each clock domain has its own reset, asynchronous at its pin and
+synchronized inside. A reset must be held for its minimum length, with its
+clock running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - every stream, the ring, the source buffers, the record buffer, all
+       registers, both active sets and the ``clk`` side of the register port
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles
+     - the ``reg_clk`` side of the register port
+
+``rst_n`` reaches the logic within 3 ``clk`` cycles of its pin. From then
+until 3 cycles after the pin rises, ``pred_ready``, ``src_ready`` and
+``dec_valid`` are 0. Every superblock in flight is discarded, including
+beats taken in the cycles before the reset reached the logic, and both
+streams must restart at a frame-start superblock. The first access to the
+port may be made in the first cycle after either reset ends. It is
+acknowledged once both domains are out of reset.
+
+``rst_n`` alone: a register request that is waiting in the ``reg_clk``
+side stays waiting and is carried out after ``rst_n`` ends, on the reset
+registers. An access whose acknowledge had not reached the port when the
+reset came is carried out again after it. A write is then applied a
+second time with the same value.
+
+``reg_rst_n`` alone: ``reg_ack`` is 0 from the reset until the port is
+idle again. An access already handed to the ``clk`` side completes there
+with the address and data that it was given, because those are held in
+``clk`` registers, and the port refuses new requests until the ``clk``
+side reports itself idle. A request that had not reached the ``clk`` side
+is dropped. No access is applied with changed or cleared address or data.
+The minimum length of ``reg_rst_n`` covers the synchronizers. It need not
+cover a waiting access, which the idle report covers.
+
+Both together: the block starts as after power-up, except that the cost
+table keeps its contents.
+
+Latency and throughput
+----------------------
+
+With the source ahead and ``dec_ready`` held at 1, the last record of a
+depth leaves the east pins at most 24 cycles after the depth's last
+prediction beat is taken at the west pins. A superblock takes 512 cycles
+at ``SATD_PIXELS`` = 32, and 1,024 at 16, where ``pred_ready`` admits a
+beat every other cycle. A record that passes through the record memory
+instead of its bypass register takes two cycles more.
