@@ -439,8 +439,9 @@ second term is the compensation bias of a fixed-width multiplier after
 Cho, Kim, Yoo and Chung, "Sign-Extension Overhead Reduction by
 Propagated-Carry Selection", section III: the partial products of weight
 2^15 are counted, and the constant 4 is the rounded expectation of the
-lower columns (3.5 for uniform bits) plus the rounding half. ``Q`` is within
-a few units of ``L * B / 65536``. The scaled costs are ``S[i][v] = Q(lambda,
+lower columns (3.5 for uniform bits) plus the rounding half. ``Q - L * B /
+65536`` lies between -5.5 and +2, and ``Q(0, B)`` is 2, so a zero lambda
+still charges 2 for each bit. The scaled costs are ``S[i][v] = Q(lambda,
 B[i][v])``.
 
 With contexts ``cm`` (comp_mode), ``cr`` (comp_ref), ``p1`` and ``p2`` for
@@ -599,6 +600,7 @@ writes to them or to read-only fields are ignored. Every field is reset by
      - read
      - 0
      - framing error seen since ``rst_n``; index of the set last committed
+       (set 0 is idle after ``rst_n``, so the first commit fills set 1)
    * - 0x002
      - ``SIGN_BIAS``
      - 2:0
@@ -653,9 +655,11 @@ Software writes the next frame's shadow set and then sets ``ARM``. It must
 not write the shadow set again until it has read ``ARM`` as 0. The unit
 holds two active sets, and each superblock uses one of them. When a
 frame-start superblock's header is taken, the unit waits until ``ARM`` is
-1 and until the last superblock that uses the idle set has been decided.
-It then copies the shadow set into the idle set in one cycle (the commit),
-clears ``ARM``, and looks up the 40 bit costs of the new set in the cost
+1, until the last superblock that uses the idle set has been decided, and
+until the frame-start superblock is the oldest one not yet released to its
+reads, which can be before its predictions arrive. It then copies the
+shadow set into the idle set in one cycle (the commit), clears ``ARM``,
+and looks up the 40 bit costs of the new set in the cost
 table, one probability a cycle. The frame-start superblock and all that
 follow it use the new set. Its first read waits for the commit, the
 lookup and the scaling of its costs, about 70 cycles in all. Nothing is
@@ -735,7 +739,11 @@ The minimum length of ``reg_rst_n`` covers the synchronizers. It need not
 cover a waiting access, which the idle report covers.
 
 Both together: the block starts as after power-up, except that the cost
-table keeps its contents.
+table keeps its contents. The above line and the left-column store need no
+reset, because the first superblock after ``rst_n`` is a frame start at row
+0 and column 0, where both neighbors are unavailable. Entry 0 of the cost
+table is looked up for a probability of 0, which is the reset value of every
+``PROB`` register.
 
 Latency and throughput
 ----------------------

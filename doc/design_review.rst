@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by readers who had no part in
+it, in two rounds. The first round read ordinary operation, limits and
+errors, and the budgets. The second read the plan's neighbor rule, framing
+recovery and register-port reset. Each row gives the failing case that was
+shown, its severity, the fix now in the specification, and the test or run
+that covers it. The last column names the bench run (``+test=NAME``) or the
+run record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A frame start drained the pipeline (about 16 cycles), copied the
+       shadow set and made 20 table reads before the new frame's first read,
+       about 38 cycles. Predictions keep arriving, so every depth of the
+       following superblocks had a latency near 59 cycles and never
+       recovered at full rate.
+     - high
+     - Two active sets, each superblock carrying its set. The commit and the
+       lookup run into the idle set when the frame-start header is taken,
+       about one superblock ahead of its reads. Nothing is drained.
+     - ``frames``: full rate across several frame starts, every depth's
+       latency checked against 24
+   * - R2
+     - The source double buffer had no slack. Superblock ``n + 1``'s 512
+       source beats had to arrive between the last read of ``n - 1`` and the
+       first read of ``n + 1``, exactly 512 cycles, so each register in that
+       loop cost a cycle and the latency passed 24 by the fifth superblock.
+     - high
+     - The fill of ``n + 1`` starts when the depth-3 reads of ``n - 1``
+       begin, 128 cycles of slack. Each read waits only for its own source
+       word, and the source is sent ahead of its predictions.
+     - ``workload``: 16 or more superblocks at full rate, ``latency_cycles``
+       at most 24 and ``superblock_cycles`` at most 527
+   * - R3
+     - Nothing paced the prediction stream at ``SATD_PIXELS`` = 16. The ring
+       was written at one beat a cycle and read at half that, a read met a
+       write in the same bank, and the latency grew past 1,000 cycles.
+     - medium
+     - At 16, ``pred_ready`` admits a beat every other cycle, writes and
+       reads on alternate cycles. ``LEAD_LIMIT`` bounds the lead of the
+       writes. The latency figure is stated for flow-through.
+     - the simulation at ``SATD_PIXELS`` = 16 (``make sim16``)
+   * - R4
+     - The sizing rule allowed widths such as 24 or 28, which the
+       fixed-latency pipeline can't schedule, and a width chosen after the
+       outline can leave the utilization under 62%.
+     - medium
+     - ``SATD_PIXELS`` is 16 or 32, chosen as the value nearest 82,000
+       cells, and the outline is sized from the synthesis at that value.
+     - first-synthesis record in ``runs/``
+   * - R5
+     - The header of superblock ``n + 1`` was taken while ``n - 1``'s bottom
+       row was still to be written into the above line at its column.
+     - low
+     - Header fields travel with the superblock tag and are written into
+       every record, and the above line is written from the decided nodes.
+     - ``golden``: column, row and pass of every record of back-to-back
+       superblocks against the reference model
+   * - R6
+     - The commit had no handshake with software. Under long backpressure
+       software could write the next frame's set before the commit, which
+       then mixed two frames' values.
+     - high
+     - The arm bit: software sets it after its last write, the commit waits
+       for it and clears it, and software reads it before writing the next
+       set.
+     - ``commit``: the next set written during a frame, and a frame start
+       ahead of the arm bit
+   * - R7
+     - A core reset alone in mid-superblock, or one miscounted beat,
+       misframed both west streams for good, and a header taken from a
+       mid-superblock beat could raise a false frame start.
+     - medium
+     - After ``rst_n`` both streams restart at a frame-start superblock and
+       all in flight is discarded. The header is driven on every source beat
+       with a start bit. Ready is low throughout reset. Framing errors are
+       covered by S2.
+     - ``reset_core``, ``framing``
+   * - R8
+     - Stations at x = 150 and 290 um fell inside macros. Moved to the
+       nearest channels, one hop crossed four macros, about 165 um against
+       the 160 um limit.
+     - high
+     - Stations in channels 3, 6 and 9 and at the row end, three macros a
+       hop (about 132 um). The latency table grew by one cycle to 22.
+     - bus-hop check on the placed and routed layout
+   * - R9
+     - An 8 um channel could not hold a station: about 285 um2 of flops,
+       AND-OR cells and drivers in 374 um2, in a channel that must also
+       escape 521 M4 pins.
+     - high
+     - The station channels are 16 um wide. A row is 436.5 um long, within
+       the core.
+     - placement density and congestion map of the first placed run
+   * - R10
+     - Over a ring row only M6 runs east to west, 731 tracks, and the buses
+       need about 540. Via stacks onto every M4 rail of the macros would
+       remove 122 tracks.
+     - medium
+     - The grid's via stacks land on every other rail pair at most.
+     - global-route congestion map over the rows
+   * - R11
+     - The SRAM clock lead was set at the slow corner. 60 ps there shrinks
+       to about 33 ps at FF, against the macros' 50 ps hold (55 ps derated)
+       and 8 ps uncertainty, so hold failed on about 9,000 macro inputs.
+     - medium
+     - The lead is at least 45 ps at FF (about 80 ps at SS), and the flops
+       that drive macro inputs are RVT.
+     - hold at FF at the macro inputs, and the hold-buffer count, in the
+       first clock-tree run
+   * - S1
+     - The left neighbor was made unavailable only outside the frame. VP9
+       also makes it unavailable at a tile's first column, and an 8K frame
+       (120 superblocks) has at least two tile columns. At column 60 the
+       unit took the previous superblock's right column, so contexts, rates
+       and possibly winners were wrong, and the recurrence carried the
+       error on. A model written from the plan made the same error.
+     - high
+     - The header carries ``tile_left``. With it set, the left neighbor of
+       the superblock's first column is unavailable.
+     - ``tiles``, and frame b of the golden case (``tile_left`` at column 1)
+   * - S2
+     - Recovery from a source framing error hung or misaligned the streams
+       for good. With 511 source beats followed by a start bit, dropping the
+       partial superblock paired predictions ``n`` with source ``n + 1``,
+       and keeping it left a word that is never written, so its read waited
+       forever.
+     - high
+     - On a framing error the unit sets the status bit and holds
+       ``pred_ready`` and ``src_ready`` low until ``rst_n``, which restarts
+       both streams at a frame start. It no longer resynchronizes by itself.
+     - ``framing``: a short superblock and a missing start bit, then
+       ``rst_n`` and recovery
+   * - S3
+     - A reset of the register port's domain alone could corrupt a waiting
+       table write. The write waits in ``clk`` during a conversion, its
+       address and data still in ``reg_clk`` flops, and ``reg_rst_n``
+       cleared them while the synchronizer still showed the request. The
+       reset's effect and the minimum lengths were not defined.
+     - medium
+     - The ``clk`` side copies address, data and direction into its own
+       registers in the cycle that it sees the request. The ``reg_clk``
+       fields have no reset. The ``reg_clk`` side accepts a new request only
+       when the ``clk`` side reports itself idle through a synchronized busy
+       level. Both resets have a stated minimum length.
+     - ``reset_transfer``: a reset of each domain in each cycle of a
+       transfer, including a table write held by a conversion
