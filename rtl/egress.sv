@@ -1,0 +1,113 @@
+module egress (
+  input  logic        clk,
+  input  logic        core_rst_n,
+
+  input  logic        out_valid,
+  input  logic [63:0] out_data,
+  output logic        out_ready,
+
+  output logic        dec_valid,
+  output logic [63:0] dec_data,
+  input  logic        dec_ready,
+
+  output logic        record_sent
+);
+
+  // decision bus station
+  logic        station_valid;
+  logic [63:0] station_data;
+  logic        take;
+
+  assign take = out_valid && out_ready;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      station_valid <= 1'b0;
+    end else begin
+      station_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      station_data <= out_data;
+    end
+  end
+
+  // skid buffer
+  logic [63:0] skid_data [2];
+  logic        skid_write_index;
+  logic        skid_read_index;
+  logic [1:0]  skid_count;
+  logic        skid_empty;
+  logic        pin_load;
+  logic        skid_pop;
+  logic        skid_push;
+
+  assign skid_empty = skid_count == 2'd0;
+
+  // dec_ready reaches only the load enable of the east pin register and the
+  // skid pointers. The skid entries are written on every station record,
+  // because the slot under the write index is always free.
+  assign pin_load = !dec_valid || dec_ready;
+  assign skid_pop = pin_load && !skid_empty;
+  assign skid_push = station_valid && !(pin_load && skid_empty);
+
+  always_ff @(posedge clk) begin
+    if (station_valid) begin
+      skid_data[skid_write_index] <= station_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      skid_write_index <= 1'b0;
+      skid_read_index <= 1'b0;
+      skid_count <= 2'd0;
+    end else begin
+      if (skid_push) begin
+        skid_write_index <= !skid_write_index;
+      end
+      if (skid_pop) begin
+        skid_read_index <= !skid_read_index;
+      end
+      skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
+    end
+  end
+
+  // east pin register
+  logic dec_valid_next;
+
+  assign dec_valid_next = pin_load ? (!skid_empty || station_valid) : dec_valid;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      dec_valid <= 1'b0;
+    end else begin
+      dec_valid <= dec_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pin_load) begin
+      dec_data <= skid_empty ? station_data : skid_data[skid_read_index];
+    end
+  end
+
+  // Ready is registered, so it promises room for a record taken in the next
+  // cycle and for the one in the station, with no transfer at the pins.
+  logic [2:0] held_next;
+
+  assign held_next = 3'(dec_valid_next) + 3'(skid_count) + 3'(skid_push) - 3'(skid_pop) + 3'(take);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      out_ready <= 1'b0;
+      record_sent <= 1'b0;
+    end else begin
+      out_ready <= held_next <= 3'd2;
+      record_sent <= dec_valid && dec_ready;
+    end
+  end
+
+endmodule
