@@ -15,6 +15,10 @@ Ports
 
 All signals are active high unless the name ends in ``_n``. Inputs are
 registered at the pins, and every output comes straight from a flip-flop.
+The one exception is ``dec_ready``, which also drives the load enable of the
+east pin register and its skid pointers through one gate, because a record
+is transferred at the edge at which ``dec_valid`` and ``dec_ready`` are both
+1. Its 320 ps budget leaves about 300 ps for that gate and its 70 loads.
 
 .. list-table::
    :header-rows: 1
@@ -721,7 +725,12 @@ until 3 cycles after the pin rises, ``pred_ready``, ``src_ready`` and
 beats taken in the cycles before the reset reached the logic, and both
 streams must restart at a frame-start superblock. The first access to the
 port may be made in the first cycle after either reset ends. It is
-acknowledged once both domains are out of reset.
+acknowledged once both domains are out of reset, and no earlier than 32
+``clk`` cycles after ``rst_n`` ends. The ``clk`` side waits those cycles
+before it takes a request, so that at power-up, with both resets asserted
+together, the ``reg_clk`` side has left its unknown state first (its reset
+reaches the logic within four ``reg_clk`` cycles, 16 ns, against the 20.6
+ns of the wait).
 
 ``rst_n`` alone: a register request that is waiting in the ``reg_clk``
 side stays waiting and is carried out after ``rst_n`` ends, on the reset
@@ -753,4 +762,12 @@ depth leaves the east pins at most 24 cycles after the depth's last
 prediction beat is taken at the west pins. A superblock takes 512 cycles
 at ``SATD_PIXELS`` = 32, and 1,024 at 16, where ``pred_ready`` admits a
 beat every other cycle. A record that passes through the record memory
-instead of its bypass register takes two cycles more.
+instead of its bypass register takes at least two cycles more. While records
+keep arriving for the memory that is being read, the backlog drains at one
+record every two cycles, because the writes take every other cycle.
+
+``reg_rdata`` is defined only for reads, and ``dec_data`` only while
+``dec_valid`` is 1. Neither has a reset, so both are unknown in four-state
+simulation until first loaded. The control outputs, which are never unknown
+after the resets, are ``pred_ready``, ``src_ready``, ``dec_valid``,
+``reg_ack`` and ``scan_out``.

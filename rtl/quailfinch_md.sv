@@ -244,39 +244,66 @@ module quailfinch_md #(
   );
 
   // decision
+  logic         node_taken;
+  logic [539:0] alt_rates;
+  logic [20:0]  cur_header;
+  logic         cur_left_valid;
+  logic         decided_valid;
+  logic [1:0]   decided_depth;
+  logic [5:0]   decided_node;
+  logic [2:0]   decided_candidate;
+
   context_unit u_context_unit (
-    .clk              (clk),
-    .core_rst_n       (core_rst_n),
-    .sb_hdr_valid     (sb_hdr_valid),
-    .sb_hdr           (sb_hdr),
-    .sb_hdr_tag       (sb_hdr_tag),
-    .sb_go            (sb_go),
-    .sb_go_tag        (sb_go_tag),
-    .sb_go_fixed      (sb_go_fixed),
-    .sb_go_compound   (sb_go_compound),
-    .shadow_sign_bias (shadow_sign_bias),
-    .shadow_lambda    (shadow_lambda),
-    .shadow_prob      (shadow_prob),
-    .arm              (arm),
-    .commit           (commit),
-    .active_set       (active_set),
-    .tbl_req          (tbl_req),
-    .tbl_we           (tbl_we),
-    .tbl_addr         (tbl_addr),
-    .tbl_wdata        (tbl_wdata),
-    .tbl_done         (tbl_done),
-    .tbl_rdata        (tbl_rdata)
+    .clk               (clk),
+    .core_rst_n        (core_rst_n),
+    .scan_en           (scan_en),
+    .sb_hdr_valid      (sb_hdr_valid),
+    .sb_hdr            (sb_hdr),
+    .sb_hdr_tag        (sb_hdr_tag),
+    .sb_go             (sb_go),
+    .sb_go_tag         (sb_go_tag),
+    .sb_go_fixed       (sb_go_fixed),
+    .sb_go_compound    (sb_go_compound),
+    .shadow_sign_bias  (shadow_sign_bias),
+    .shadow_lambda     (shadow_lambda),
+    .shadow_prob       (shadow_prob),
+    .arm               (arm),
+    .commit            (commit),
+    .active_set        (active_set),
+    .tbl_req           (tbl_req),
+    .tbl_we            (tbl_we),
+    .tbl_addr          (tbl_addr),
+    .tbl_wdata         (tbl_wdata),
+    .tbl_done          (tbl_done),
+    .tbl_rdata         (tbl_rdata),
+    .node_taken        (node_taken),
+    .decided_valid     (decided_valid),
+    .decided_depth     (decided_depth),
+    .decided_node      (decided_node),
+    .decided_candidate (decided_candidate),
+    .cur_header        (cur_header),
+    .cur_left_valid    (cur_left_valid),
+    .alt_rates         (alt_rates)
   );
 
   cost_unit u_cost_unit (
-    .clk        (clk),
-    .core_rst_n (core_rst_n),
-    .node_valid (node_valid),
-    .node_tag   (node_tag),
-    .node_index (node_index),
-    .node_satd  (node_satd),
-    .rec_valid  (rec_valid),
-    .rec_data   (rec_data)
+    .clk               (clk),
+    .core_rst_n        (core_rst_n),
+    .scan_en           (scan_en),
+    .node_valid        (node_valid),
+    .node_tag          (node_tag),
+    .node_index        (node_index),
+    .node_satd         (node_satd),
+    .rec_valid         (rec_valid),
+    .rec_data          (rec_data),
+    .node_taken        (node_taken),
+    .alt_rates         (alt_rates),
+    .cur_header        (cur_header),
+    .cur_left_valid    (cur_left_valid),
+    .decided_valid     (decided_valid),
+    .decided_depth     (decided_depth),
+    .decided_node      (decided_node),
+    .decided_candidate (decided_candidate)
   );
 
   // records
