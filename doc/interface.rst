@@ -399,7 +399,9 @@ For each candidate ``c`` and each 4x4 block of the node, the difference
 the 4x4 Hadamard matrix ``H`` whose rows are (1, 1, 1, 1), (1, 1, -1, -1),
 (1, -1, -1, 1) and (1, -1, 1, -1). The block's SATD is the sum of the 16
 absolute values of ``T``, without scaling. The node's distortion
-``satd[c]`` is the sum over its 4x4 blocks, at most 24 bits.
+``satd[c]`` is the sum over its 4x4 blocks. A block's SATD is at most
+16,320 and always even, because every coefficient of one transform has the
+parity of the block's sum, so a 64x64 node is at most 4,177,920 (22 bits).
 
 Rate
 ~~~~
