@@ -249,10 +249,12 @@ At the superblock's left edge the left neighbor comes from registers that
 hold the previous superblock's right column, and at its top edge the above
 neighbor comes from the above line memory. The above line holds, for each
 pass and superblock column, the bottom-row winners of every depth (15
-winners of 3 bits). It is read once a superblock, when the depth-0 reads
-reach beat 64, which is after the previous superblock's write even in a
-frame one superblock wide, and written once the superblock's last node is
-decided.
+winners of 3 bits, entry ``2^d - 1 + column`` in bits ``3e + 2`` down to
+``3e``). It is read once a superblock, when the superblock becomes the one
+being decided, which is after the previous superblock's write even in a
+frame one superblock wide and at least 128 cycles before its depth-0 node,
+and written once the superblock's last node is decided. A superblock in
+row 0 reads nothing.
 
 At depth 3 a node finishes every two cycles and its contexts depend on the
 previous node's winner. The cost unit therefore computes, for each node,
@@ -263,9 +265,10 @@ winner is one multiplexer and meets timing at any depth.
 
 Once per superblock, the lambda of its segment multiplies each of the
 frame's 40 bit costs with the fixed-width product of the interface
-document, one product a cycle, into one of two banks of scaled costs. The
-bank of superblock ``n + 2`` is that of ``n``, so its scaling waits until
-``n`` is decided. The node path then holds only adders, comparators and
+document, one product a cycle, into a next bank of scaled costs, which is
+copied into the current bank when the superblock becomes the one being
+decided. The scaling of superblock ``n + 2`` therefore waits until ``n`` is
+decided. The node path then holds only adders, comparators and
 multiplexers.
 
 Parameters
