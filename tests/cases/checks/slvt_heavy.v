@@ -1,0 +1,25 @@
+module quailfinch_md (clk, a, b, y);
+  input clk;
+  input a;
+  input b;
+  output y;
+  wire n1;
+  wire n2;
+  wire n3;
+  wire n4;
+  wire n5;
+  wire n6;
+  wire n7;
+  wire q;
+  NAND2x1_ASAP7_75t_SL u_nand (.A(a), .B(b), .Y(n1));
+  INVx2_ASAP7_75t_SL u_inv (.A(n1), .Y(n2));
+  XOR2x1_ASAP7_75t_SL u_xor (.A(n2), .B(a), .Y(n3));
+  BUFx4_ASAP7_75t_R u_buf (.A(n3), .Y(n4));
+  AND2x2_ASAP7_75t_L u_and (.A(n4), .B(b), .Y(n5));
+  DFFHQNx1_ASAP7_75t_R \u_ingress.data_reg$_DFF_P_  (.CLK(clk), .D(n5), .QN(q));
+  INVx1_ASAP7_75t_R u_out (.A(q), .Y(n6));
+  BUFx2_ASAP7_75t_R u_out_buf (.A(n6), .Y(n7));
+  INVx1_ASAP7_75t_L u_out_inv (.A(n7), .Y(y));
+  TAPCELL_ASAP7_75t_R u_tap ();
+  fakeram7_256x32 \u_context_unit.u_cost_table.u_macro  (.clk(clk));
+endmodule
