@@ -721,9 +721,12 @@ clock running.
      - 8 ``reg_clk`` cycles
      - the ``reg_clk`` side of the register port
 
-``rst_n`` reaches the logic within 3 ``clk`` cycles of its pin. From then
-until 3 cycles after the pin rises, ``pred_ready``, ``src_ready`` and
-``dec_valid`` are 0. Every superblock in flight is discarded, including
+Each reset passes a three-flop synchronizer, so it reaches the logic at
+the third edge of its clock after the pin falls, and the outputs that the
+logic drives are 0 from the fourth edge on. ``pred_ready``, ``src_ready``
+and ``dec_valid`` are 0 from the fourth ``clk`` edge after ``rst_n`` falls
+until at least the fourth edge after it rises, and ``reg_ack`` is 0 from
+the fourth ``reg_clk`` edge after ``reg_rst_n`` falls. Every superblock in flight is discarded, including
 beats taken in the cycles before the reset reached the logic, and both
 streams must restart at a frame-start superblock. The first access to the
 port may be made in the first cycle after either reset ends. It is
@@ -734,11 +737,15 @@ together, the ``reg_clk`` side has left its unknown state first (its reset
 reaches the logic within four ``reg_clk`` cycles, 16 ns, against the 20.6
 ns of the wait).
 
-``rst_n`` alone: a register request that is waiting in the ``reg_clk``
-side stays waiting and is carried out after ``rst_n`` ends, on the reset
-registers. An access whose acknowledge had not reached the port when the
-reset came is carried out again after it. A write is then applied a
-second time with the same value.
+``rst_n`` alone: a register request that the ``clk`` side has not taken
+when the reset reaches it stays waiting and is carried out after ``rst_n``
+ends, on the reset registers. A request that the ``clk`` side took before
+the reset reached it was carried out then, and the reset clears its effect.
+It is acknowledged all the same, and a read returns the value from before
+the reset. Which of the two outcomes an access meets depends on where the
+reset falls in its transfer, so software repeats every access that
+overlapped ``rst_n`` once ``rst_n`` has ended and ``reg_ack`` has
+returned to 0.
 
 ``reg_rst_n`` alone: ``reg_ack`` is 0 from the reset until the port is
 idle again. An access already handed to the ``clk`` side completes there
