@@ -1,0 +1,267 @@
+source flow/setup.tcl
+read_physical_views
+read_verilog $::env(FLOW_NETLIST)
+link_design quailfinch_md
+read_constraints
+
+set block [ord::get_db_block]
+set tech_db [ord::get_db]
+proc um {dbu} { ord::dbu_to_microns $dbu }
+
+# grids
+# The core is a whole number of 2.16 um steps high, which is 8 rows and 45 M4 tracks. Macros then stand flush with
+# the core edges on the M4 track grid, so their pins sit on tracks, and the three ring rows (520 cell rows) end on
+# a row boundary. In x the macros lie on the site grid.
+set site_width 0.054
+set y_grid 2.16
+set core_margin 2.16
+proc snap {value grid} { expr {round($value / $grid) * $grid} }
+proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
+proc snap_down {value grid} { expr {floor($value / $grid + 1e-9) * $grid} }
+
+# outline
+# The core is (cells after the scan swap + macros) / 0.62, twice as wide as high. Each flop counts with the size
+# of its scan twin.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge size vt]} {
+    set twin [$tech_db findMaster SDF${edge}x${size}_ASAP7_75t_$vt]
+    set area [expr {[um [$twin getWidth]] * [um [$twin getHeight]]}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+set core_area [expr {($cell_area + $macro_area) / 0.62}]
+set core_height [snap [expr {sqrt($core_area / 2.0)}] $y_grid]
+set core_width [expr {2 * $core_height}]
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "outline: cells %.1f um2 after the scan swap, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform/openRoad/make_tracks.tcl
+set_wire_values
+
+# depth ring
+# Three rows of ten 64x256 macros along the north edge, last at the top. Every column has a channel on its pin side
+# (west), and channels 3, 6 and 9 are twice as wide for the bus stations.
+set ring_width 33.25
+set ring_height 46.8
+set channel_width {8 8 8 16 8 8 16 8 8 16}
+set ring_bottom [expr {$core_y1 - 3 * $ring_height}]
+set column_x {}
+set channel_x {}
+set x $core_x0
+foreach width $channel_width {
+  lappend channel_x $x
+  set x [snap_up [expr {$x + $width}] $site_width]
+  lappend column_x $x
+  set x [expr {$x + $ring_width}]
+}
+set row_end_x $x
+foreach inst [$block getInsts] {
+  if {![regexp {u_depth_ring\W+u_row(\d)_col(\d)\W+u_macro$} [$inst getName] -> row column]} continue
+  set y [expr {$core_y1 - ($row + 1) * $ring_height}]
+  place_macro -macro_name [$inst getName] -location [list [lindex $column_x $column] $y] -orientation R0 -exact
+}
+
+# source buffers
+# Four 64x256 macros along the south edge from the west end, each with a channel on its pin side.
+set source_x {}
+set x $core_x0
+for {set index 0} {$index < 4} {incr index} {
+  set x [snap_up [expr {$x + 8}] $site_width]
+  lappend source_x $x
+  set x [expr {$x + $ring_width}]
+}
+set source_east $x
+foreach inst [$block getInsts] {
+  if {![regexp {u_source_buffer\W+u_buffer(\d)_bank(\d)\W+u_macro$} [$inst getName] -> buffer bank]} continue
+  place_macro -macro_name [$inst getName] -location [list [lindex $source_x [expr {2 * $buffer + $bank}]] $core_y0] \
+    -orientation R0 -exact
+}
+
+# east end
+# The above line stands at the east edge. The records and the cost table stand in a second column to its west, with
+# a channel between them for the above line's pins. All face west, towards the context and cost units.
+set above_x [snap_down [expr {$core_x1 - 16.72}] $site_width]
+set east_x [snap_down [expr {$above_x - 8 - 16.72}] $site_width]
+set east_macros [dict create \
+  {u_context_unit\W+u_above_line\W+u_macro$} [list $above_x $core_y0] \
+  {u_record_buffer\W+u_record_mem0\W+u_macro$} [list $east_x $core_y0] \
+  {u_record_buffer\W+u_record_mem1\W+u_macro$} [list $east_x [expr {$core_y0 + 21.6}]] \
+  {u_context_unit\W+u_cost_table\W+u_macro$} [list $east_x [expr {$core_y0 + 43.2}]]]
+foreach inst [$block getInsts] {
+  dict for {pattern location} $east_macros {
+    if {[regexp $pattern [$inst getName]]} {
+      place_macro -macro_name [$inst getName] -location $location -orientation R0 -exact
+    }
+  }
+}
+
+set site_dbu [ord::microns_to_dbu $site_width]
+set track_dbu [ord::microns_to_dbu 0.048]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lassign [$inst getOrigin] x y
+  if {[$inst getPlacementStatus] eq "NONE" || $x % $site_dbu || $y % $track_dbu} {
+    error "macro [$inst getName] is unplaced or off the grid"
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# rows and taps
+# Rows keep 0.54 um from the macros. Every row piece gets a tap at each end, which also covers the short rows in
+# the channels.
+set halo_x 0.54
+set halo_y 0.54
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+# bus stations
+# The command and read-data registers of each station stay in its channel, and those of the row end east of
+# column 9. Other cells may share the boxes.
+proc region_group {name box} {
+  global block
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+  set group [odb::dbGroup_create $region $name]
+  return $group
+}
+set station_column {station3 3 station6 6 station9 9}
+set members [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {u_depth_ring\W+u_row(\d)_(station[369]|rowend)\W} [$inst getName] -> row station]} {
+    dict lappend members "row${row}_$station" $inst
+  }
+}
+dict for {name insts} $members {
+  regexp {row(\d)_(\w+)} $name -> row station
+  set y0 [expr {$core_y1 - ($row + 1) * $ring_height + $halo_y}]
+  set y1 [expr {$core_y1 - $row * $ring_height - $halo_y}]
+  if {$station eq "rowend"} {
+    set box [list [expr {$row_end_x + $halo_x}] $y0 $core_x1 $y1]
+  } else {
+    set column [dict get $station_column $station]
+    set box [list [lindex $channel_x $column] $y0 [expr {[lindex $column_x $column] - $halo_x}] $y1]
+  }
+  set group [region_group $name $box]
+  foreach inst $insts { $group addInst $inst }
+  puts "station $name: [llength $insts] cells in {$box}"
+}
+
+# drop stations
+# The first drop stands under the ring at its east end, between the east macros and the ring, and the second in the
+# upper south band 80 um further west. The boxes keep the row end to drop and the drop to drop hops within 160 um.
+set east_top [expr {$core_y0 + 43.2 + 42.0}]
+set drop0_box [list [expr {$row_end_x - 60}] [expr {$east_top + $halo_y}] $row_end_x [expr {$ring_bottom - $halo_y}]]
+set drop1_box [list [expr {$row_end_x - 140}] [expr {$ring_bottom - 20}] [expr {$row_end_x - 100}] \
+  [expr {$ring_bottom - $halo_y}]]
+
+# ring commands
+# The write and read command registers of ingress drive columns 0 to 2 and the first station of all three rows. They
+# stand in channel 2 of the middle row, within 160 um of every one of these loads.
+set command_box [list [lindex $channel_x 2] [expr {$ring_bottom + $ring_height + $halo_y}] \
+  [expr {[lindex $column_x 2] - $halo_x}] [expr {$ring_bottom + 2 * $ring_height - $halo_y}]]
+
+set held [dict create \
+  drop0 [list $drop0_box {u_depth_ring\W+u_drop0\W}] \
+  drop1 [list $drop1_box {u_depth_ring\W+u_drop1\W}] \
+  ring_commands [list $command_box {^u_ingress\W+(ring_(wr|rd)_(valid|slot|bank|addr|tag)|tag_\w+)\y}]]
+dict for {name entry} $held {
+  lassign $entry box pattern
+  set group [region_group $name $box]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "region $name: $count cells in {$box}"
+}
+
+# channel mouths
+# Soft blockages below the ring and above the source buffers keep unrelated logic out of the channel openings,
+# where the routes of the channels leave.
+for {set column 0} {$column < 10} {incr column} {
+  set x0 [lindex $channel_x $column]
+  set x1 [lindex $column_x $column]
+  create_blockage -soft -region [list $x0 [expr {$ring_bottom - 4}] $x1 $ring_bottom]
+}
+for {set index 0} {$index < 4} {incr index} {
+  set x1 [lindex $source_x $index]
+  set x0 [expr {$x1 - 8}]
+  create_blockage -soft -region [list $x0 [expr {$core_y0 + $ring_height}] $x1 [expr {$core_y0 + $ring_height + 4}]]
+}
+
+# pins
+# West and east pins alternate between M4 and M6 and south pins between M5 and M7, spread evenly over each stretch
+# in bit order.
+proc spread_pins {names edge layers from to} {
+  global die_width die_height
+  set count [llength $names]
+  set step [expr {($to - $from) / $count}]
+  set index 0
+  foreach name $names {
+    set along [expr {$from + ($index + 0.5) * $step}]
+    switch $edge {
+      west  { set location [list 0 $along] }
+      east  { set location [list $die_width $along] }
+      south { set location [list $along 0] }
+    }
+    place_pin -pin_name $name -layer [lindex $layers [expr {$index % [llength $layers]}]] -location $location \
+      -force_to_die_boundary
+    incr index
+  }
+}
+proc bus {name msb lsb} {
+  set bits {}
+  for {set bit $lsb} {$bit <= $msb} {incr bit} { lappend bits "$name\[$bit\]" }
+  return $bits
+}
+
+for {set row 0} {$row < 3} {incr row} {
+  set y0 [expr {$core_y1 - ($row + 1) * $ring_height}]
+  spread_pins [bus pred_data [expr {256 * $row + 255}] [expr {256 * $row}]] west {M4 M6} \
+    [expr {$y0 + 1}] [expr {$y0 + $ring_height - 1}]
+}
+spread_pins {pred_valid pred_ready} west {M4 M6} [expr {$ring_bottom - 2}] [expr {$ring_bottom}]
+set source_pins [concat src_valid src_ready [bus src_header 31 0] [bus src_data 63 0]]
+spread_pins $source_pins west {M4 M6} [expr {$ring_bottom - 44}] [expr {$ring_bottom - 6}]
+
+set middle [expr {$die_height / 2}]
+spread_pins [concat dec_valid dec_ready [bus dec_data 63 0]] east {M4 M6} [expr {$middle - 8}] [expr {$middle + 8}]
+
+set centre [expr {$die_width / 2}]
+spread_pins {clk rst_n} south {M5 M7} [expr {$centre - 1}] [expr {$centre + 1}]
+set scan_pins [concat scan_en [bus scan_in 14 0] [bus scan_out 14 0]]
+spread_pins $scan_pins south {M5 M7} [expr {$source_east + 6}] [expr {$source_east + 36}]
+set register_pins [concat reg_clk reg_rst_n {scan_in[15]} {scan_out[15]} reg_req reg_we reg_ack [bus reg_addr 11 0] \
+  [bus reg_wdata 31 0] [bus reg_rdata 31 0]]
+spread_pins $register_pins south {M5 M7} [expr {$east_x - 70}] [expr {$east_x - 10}]
+
+# scan flops
+source flow/scan.tcl
+swap_scan_flops
+
+# power grid
+source flow/pdn.tcl
+
+report_design_area
+write_db $build/floorplan.odb
+write_def $build/floorplan.def

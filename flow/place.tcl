@@ -1,0 +1,39 @@
+source flow/setup.tcl
+read_db $build/floorplan.odb
+read_constraints
+set_wire_values
+set_repair_cells
+
+# global placement
+# The cells fill about a quarter of the room between the macros, so a target density of 0.65 keeps the logic
+# together without crowding the channels.
+global_placement -timing_driven -density 0.65
+
+# scan chains
+source flow/scan.tcl
+stitch_scan_chains
+
+# repair and legalization
+# scan_en is held by case analysis in both modes and still needs its buffer tree, so its net is repaired too.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement
+report_design_area
+
+write_db $build/place.odb
+write_def $build/place.def
+
+# timing at the slow corner
+estimate_parasitics -placement
+foreach scene {func_slow shift_slow} {
+  set_scene $scene
+  puts [format "timing %s: worst slack %.1f ps, total negative slack %.1f ps" $scene \
+    [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene]]
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay max -fields {slew capacitance fanout} -digits 1
+}
+set_scene func_slow
+
+# congestion
+global_route -allow_congestion -congestion_report_file $build/place_congestion.rpt
