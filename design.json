@@ -23,6 +23,8 @@
     "rtl/reset_sync.sv",
     "rtl/ring_row_end.sv",
     "rtl/ring_station.sv",
+    "rtl/ring_tap.sv",
+    "rtl/ring_west_station.sv",
     "rtl/satd_block.sv",
     "rtl/satd_engine.sv",
     "rtl/source_buffer.sv",

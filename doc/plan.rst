@@ -181,9 +181,16 @@ priority, because it comes from the pin register and cannot wait. Write
 data, write commands and read commands travel east along each reference's
 row through the same bus stations, so their order at every macro is the
 order of issue. The stations stand in channels 3, 6 and 9. Read data joins
-the same eastward flow at its macro's column through an AND-OR chain, so
-every column returns its data at the same edge: columns further west are
-read earlier and cross more stations. In flow-through a read trails its
+the same eastward flow in its own column's channel, where a tap ORs the
+macro's output, gated by the column's registered read enable, into the
+row's one 256-bit read bus. Every column returns its data at the same edge:
+columns further west are read earlier and cross more stations. Only one
+column between two stations is read in a cycle, so the OR is exact, and
+over every macro only the write bus, the read bus and the commands cross,
+about 540 of the 731 M6 tracks. The scheduler keeps its own state
+registers, and the ring's west end has a copy of the command registers,
+loaded from the same next state, so the scheduler can sit in the south band
+while the copy stands beside columns 0 to 2. In flow-through a read trails its
 write by one beat and always falls in the other bank. After a pause in
 either stream the read waits at most one cycle to restore that parity.
 
@@ -320,17 +327,19 @@ synchronous). Pulses last one cycle.
    * - ``ring_rd_valid``, ``ring_rd_slot[2:0]``, ``ring_rd_bank``,
        ``ring_rd_addr[5:0]``, ``ring_rd_tag[15:0]``
      - ingress
-     - depth_ring, source_buffer
-     - read command, registered at edge 2; the tag holds the sideband below
+     - depth_ring
+     - read command, registered at edge 2 in the ring's own copy of the
+       command registers (``u_ring_west``); the tag holds the sideband below
    * - ``src_wr_valid``, ``src_wr_buffer``, ``src_wr_bank``,
        ``src_wr_addr[5:0]``, ``src_wr_data[255:0]``
      - ingress
      - source_buffer
      - source word write
-   * - ``src_rd_buffer``
+   * - ``src_rd_valid``, ``src_rd_buffer``, ``src_rd_bank``,
+       ``src_rd_addr[5:0]``
      - ingress
      - source_buffer
-     - buffer of the read command, beside ``ring_rd_*``
+     - source read command at edge 2, from the scheduler's registers
    * - ``beat_valid``, ``beat_pred[767:0]``, ``beat_tag[15:0]``
      - depth_ring
      - compound
@@ -356,7 +365,8 @@ synchronous). Pulses last one cycle.
    * - ``record_sent``
      - egress
      - ingress
-     - one record left the east pins, one credit returns
+     - one record left the east pins three edges earlier, one credit returns;
+       two credit stations carry it across the die
    * - ``sb_hdr_valid``, ``sb_hdr[20:0]``, ``sb_hdr_tag[1:0]``
      - ingress
      - context_unit

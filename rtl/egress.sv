@@ -103,11 +103,30 @@ module egress (
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       out_ready <= 1'b0;
-      record_sent <= 1'b0;
     end else begin
       out_ready <= held_next <= 3'd2;
-      record_sent <= dec_valid && dec_ready;
     end
   end
+
+  // credit return
+  // Two stations carry the credit across the die to ingress, so it returns three edges after the record leaves. A
+  // late credit can only hold a read back, never overfill the record buffer.
+  logic record_taken;
+  logic credit_station0;
+  logic credit_station1;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      record_taken <= 1'b0;
+      credit_station0 <= 1'b0;
+      credit_station1 <= 1'b0;
+    end else begin
+      record_taken <= dec_valid && dec_ready;
+      credit_station0 <= record_taken;
+      credit_station1 <= credit_station0;
+    end
+  end
+
+  assign record_sent = credit_station1;
 
 endmodule

@@ -24,7 +24,11 @@ module ingress #(
   output logic         ring_rd_bank,
   output logic [5:0]   ring_rd_addr,
   output logic [15:0]  ring_rd_tag,
+
+  output logic         src_rd_valid,
   output logic         src_rd_buffer,
+  output logic         src_rd_bank,
+  output logic [5:0]   src_rd_addr,
 
   output logic         src_wr_valid,
   output logic         src_wr_buffer,
@@ -93,23 +97,27 @@ module ingress #(
   // prediction pin register and write command
   // the command fields advance by the registered valid, which keeps the pin inputs off the counters
   logic       pred_take;
+  logic       wr_valid;
+  logic [2:0] wr_slot;
+  logic       wr_bank;
+  logic [5:0] wr_addr;
   logic [6:0] written_beat;
   logic [2:0] write_slot;
   logic [6:0] write_beat;
 
   assign pred_take = pred_valid & pred_ready;
-  assign written_beat = {ring_wr_addr, ring_wr_bank};
+  assign written_beat = {wr_addr, wr_bank};
 
   always_comb begin
-    write_slot = ring_wr_slot;
+    write_slot = wr_slot;
     write_beat = written_beat;
-    if (ring_wr_valid) begin
+    if (wr_valid) begin
       write_beat = written_beat + 7'd1;
       if (written_beat == LAST_BEAT) begin
-        if (ring_wr_slot == LAST_SLOT) begin
+        if (wr_slot == LAST_SLOT) begin
           write_slot = '0;
         end else begin
-          write_slot = ring_wr_slot + 3'd1;
+          write_slot = wr_slot + 3'd1;
         end
       end
     end
@@ -121,19 +129,22 @@ module ingress #(
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      ring_wr_valid <= 1'b0;
-      ring_wr_slot <= '0;
-      ring_wr_bank <= 1'b0;
-      ring_wr_addr <= '0;
+      wr_valid <= 1'b0;
+      wr_slot <= '0;
+      wr_bank <= 1'b0;
+      wr_addr <= '0;
     end else begin
-      ring_wr_valid <= pred_take;
-      ring_wr_slot <= write_slot;
-      ring_wr_bank <= write_beat[0];
-      ring_wr_addr <= write_beat[6:1];
+      wr_valid <= pred_take;
+      wr_slot <= write_slot;
+      wr_bank <= write_beat[0];
+      wr_addr <= write_beat[6:1];
     end
   end
 
   // read position
+  logic       rd_valid;
+  logic       rd_bank;
+  logic [5:0] rd_addr;
   logic [2:0] read_slot;
   logic [6:0] read_beat;
   logic [1:0] read_depth;
@@ -142,7 +153,7 @@ module ingress #(
   logic [1:0] tag_superblock;
   logic [6:0] read_beat_last;
 
-  assign read_beat_last = {ring_rd_addr, ring_rd_bank};
+  assign read_beat_last = {rd_addr, rd_bank};
 
   // events of the last edge
   logic depth_opened;
@@ -150,9 +161,9 @@ module ingress #(
   logic depth_started;
   logic superblock_done;
 
-  assign depth_opened = ring_wr_valid & (written_beat == '0);
-  assign depth_closed = ring_rd_valid & (read_beat_last == LAST_BEAT);
-  assign depth_started = ring_rd_valid & (read_beat_last == '0);
+  assign depth_opened = wr_valid & (written_beat == '0);
+  assign depth_closed = rd_valid & (read_beat_last == LAST_BEAT);
+  assign depth_started = rd_valid & (read_beat_last == '0);
   assign superblock_done = depth_closed & (tag_depth == LAST_DEPTH);
 
   // ring occupancy, counted up to the last edge
@@ -162,7 +173,7 @@ module ingress #(
   logic [2:0] open_depths;
   logic [1:0] held_step;
 
-  assign held_step = {ring_wr_valid, ring_rd_valid};
+  assign held_step = {wr_valid, rd_valid};
 
   always_comb begin
     case (held_step)
@@ -410,7 +421,7 @@ module ingress #(
 
   always_ff @(posedge clk) begin
     history_buffer <= {history_buffer[HISTORY-2:0], src_rd_buffer};
-    history_bank <= {history_bank[HISTORY-2:0], ring_rd_bank};
+    history_bank <= {history_bank[HISTORY-2:0], rd_bank};
   end
 
   always_ff @(posedge clk) begin
@@ -420,7 +431,7 @@ module ingress #(
       reached_depth <= '0;
       reached_beat <= '0;
     end else begin
-      history_valid <= {history_valid[HISTORY-2:0], ring_rd_valid};
+      history_valid <= {history_valid[HISTORY-2:0], rd_valid};
       if (reached_read) begin
         reached_beat <= reached_beat + 7'd1;
         if (reached_beat == LAST_BEAT) begin
@@ -481,29 +492,23 @@ module ingress #(
   assign read_issue = read_ready & !(pred_take & bank_clash);
 
   // read command
-  logic       tag_compound;
-  logic [1:0] tag_fixed;
-
   always_ff @(posedge clk) begin
-    ring_rd_slot <= read_slot;
-    ring_rd_bank <= read_beat[0];
-    ring_rd_addr <= read_beat[6:1];
+    rd_bank <= read_beat[0];
+    rd_addr <= read_beat[6:1];
     tag_depth <= read_depth;
     tag_superblock <= read_superblock;
     src_rd_buffer <= read_superblock[0];
-    tag_compound <= go_compound[read_superblock];
-    tag_fixed <= go_fixed[read_superblock];
   end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      ring_rd_valid <= 1'b0;
+      rd_valid <= 1'b0;
       read_slot <= '0;
       read_beat <= '0;
       read_depth <= '0;
       read_superblock <= '0;
     end else begin
-      ring_rd_valid <= read_issue;
+      rd_valid <= read_issue;
       if (read_issue) begin
         read_beat <= read_beat + 7'd1;
         if (depth_end) begin
@@ -521,7 +526,39 @@ module ingress #(
     end
   end
 
-  assign ring_rd_tag = {tag_compound, tag_fixed, tag_superblock, tag_depth, ring_rd_addr, ring_rd_bank, 2'b00};
+  assign src_rd_valid = rd_valid;
+  assign src_rd_bank = rd_bank;
+  assign src_rd_addr = rd_addr;
+
+  // ring commands
+  // The west end of the ring gets a copy of the command registers, loaded at the same edge from the same next state.
+  // Only the copy is held beside columns 0 to 2, so the scheduler can be placed freely in the south band.
+  logic [6:0] read_sideband;
+
+  assign read_sideband = {go_compound[read_superblock], go_fixed[read_superblock], read_superblock, read_depth};
+
+  ring_west_station u_ring_west (
+    .clk            (clk),
+    .core_rst_n     (core_rst_n),
+    .wr_valid_in    (pred_take),
+    .wr_slot_in     (write_slot),
+    .wr_bank_in     (write_beat[0]),
+    .wr_addr_in     (write_beat[6:1]),
+    .rd_valid_in    (read_issue),
+    .rd_slot_in     (read_slot),
+    .rd_bank_in     (read_beat[0]),
+    .rd_addr_in     (read_beat[6:1]),
+    .rd_sideband_in (read_sideband),
+    .ring_wr_valid  (ring_wr_valid),
+    .ring_wr_slot   (ring_wr_slot),
+    .ring_wr_bank   (ring_wr_bank),
+    .ring_wr_addr   (ring_wr_addr),
+    .ring_rd_valid  (ring_rd_valid),
+    .ring_rd_slot   (ring_rd_slot),
+    .ring_rd_bank   (ring_rd_bank),
+    .ring_rd_addr   (ring_rd_addr),
+    .ring_rd_tag    (ring_rd_tag)
+  );
 
   // ready flags for the next edge
   logic       beat_held_next;

@@ -58,7 +58,10 @@ module quailfinch_md #(
   logic         ring_rd_bank;
   logic [5:0]   ring_rd_addr;
   logic [15:0]  ring_rd_tag;
+  logic         src_rd_valid;
   logic         src_rd_buffer;
+  logic         src_rd_bank;
+  logic [5:0]   src_rd_addr;
   logic         src_wr_valid;
   logic         src_wr_buffer;
   logic         src_wr_bank;
@@ -144,7 +147,10 @@ module quailfinch_md #(
     .ring_rd_bank   (ring_rd_bank),
     .ring_rd_addr   (ring_rd_addr),
     .ring_rd_tag    (ring_rd_tag),
+    .src_rd_valid   (src_rd_valid),
     .src_rd_buffer  (src_rd_buffer),
+    .src_rd_bank    (src_rd_bank),
+    .src_rd_addr    (src_rd_addr),
     .src_wr_valid   (src_wr_valid),
     .src_wr_buffer  (src_wr_buffer),
     .src_wr_bank    (src_wr_bank),
@@ -190,10 +196,10 @@ module quailfinch_md #(
     .src_wr_bank   (src_wr_bank),
     .src_wr_addr   (src_wr_addr),
     .src_wr_data   (src_wr_data),
-    .ring_rd_valid (ring_rd_valid),
+    .src_rd_valid  (src_rd_valid),
     .src_rd_buffer (src_rd_buffer),
-    .ring_rd_bank  (ring_rd_bank),
-    .ring_rd_addr  (ring_rd_addr),
+    .src_rd_bank   (src_rd_bank),
+    .src_rd_addr   (src_rd_addr),
     .beat_src      (beat_src)
   );
 

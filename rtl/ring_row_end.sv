@@ -6,24 +6,16 @@ module ring_row_end #(
   input  logic         scan_en,
 
   input  logic         rd_valid_in,
-  input  logic [2:0]   rd_slot_in,
-  input  logic         rd_bank_in,
   input  logic [15:0]  rd_tag_in,
   input  logic [255:0] data_in,
-  input  logic [255:0] column_rdata,
 
   output logic         data_valid_out,
   output logic [15:0]  data_tag_out,
   output logic [255:0] data_out
 );
 
-  localparam logic [3:0] COLUMN = 4'd9;
-
   // read command of the last column
-  logic       rd_valid;
-  logic [2:0] rd_slot;
-  logic       rd_bank;
-  logic       read_clk;
+  logic rd_valid;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -33,25 +25,8 @@ module ring_row_end #(
     end
   end
 
-  clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (rd_valid_in),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    rd_slot <= rd_slot_in;
-    rd_bank <= rd_bank_in;
-  end
-
-  // row data
-  logic         column_hit;
-  logic [255:0] data_next;
-  logic         data_clk;
-
-  assign column_hit = {rd_slot, rd_bank} == COLUMN;
-  assign data_next = (column_rdata & {256{column_hit}}) | (data_in & {256{!column_hit}});
+  // row data, with column 9 already joined by its tap
+  logic data_clk;
 
   clock_gate u_data_gate (
     .clk         (clk),
@@ -61,12 +36,20 @@ module ring_row_end #(
   );
 
   always_ff @(posedge data_clk) begin
-    data_out <= data_next;
+    data_out <= data_in;
   end
 
   // beat valid and tag, aligned with the data
   if (CARRY_TAG) begin : gen_tag
+    logic        read_clk;
     logic [15:0] rd_tag;
+
+    clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (rd_valid_in),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
 
     always_ff @(posedge read_clk) begin
       rd_tag <= rd_tag_in;

@@ -1,5 +1,4 @@
 module ring_station #(
-  parameter int FIRST_COLUMN = 0,
   parameter bit CARRY_TAG = 1'b0
 ) (
   input  logic         clk,
@@ -17,7 +16,6 @@ module ring_station #(
   input  logic [5:0]   rd_addr_in,
   input  logic [15:0]  rd_tag_in,
   input  logic [255:0] data_in,
-  input  logic [767:0] column_rdata,
 
   output logic         wr_valid_out,
   output logic [2:0]   wr_slot_out,
@@ -31,8 +29,6 @@ module ring_station #(
   output logic [15:0]  rd_tag_out,
   output logic [255:0] data_out
 );
-
-  localparam int COLUMNS = 3;
 
   // valids
   always_ff @(posedge clk) begin
@@ -86,45 +82,20 @@ module ring_station #(
     assign rd_tag_out = '0;
   end
 
-  // read data of the columns just west, read one edge ago by the command held here
-  logic [3:0]         read_column;
-  logic [COLUMNS-1:0] column_hit;
-  logic               from_west;
-  logic               data_enable;
-  logic [255:0]       data_next;
-
-  assign read_column = {rd_slot_out, rd_bank_out};
-
-  for (genvar column = 0; column < COLUMNS; column++) begin : gen_hit
-    assign column_hit[column] = read_column == 4'(FIRST_COLUMN + column);
-  end
-
-  if (FIRST_COLUMN == 0) begin : gen_first
-    assign from_west = 1'b0;
-  end else begin : gen_chain
-    assign from_west = read_column < 4'(FIRST_COLUMN);
-  end
-
-  assign data_enable = rd_valid_out & (read_column < 4'(FIRST_COLUMN + COLUMNS));
-
-  always_comb begin
-    data_next = data_in & {256{from_west}};
-    for (int column = 0; column < COLUMNS; column++) begin
-      data_next = data_next | (column_rdata[256*column +: 256] & {256{column_hit[column]}});
-    end
-  end
-
+  // read data of the segment just west, for the command held here
+  // The register loads on every read and takes zero when the column lies further east. The taps beyond OR it into
+  // the bus, so it must never keep the word of an older read.
   logic data_clk;
 
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (data_enable),
+    .enable      (rd_valid_out),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    data_out <= data_next;
+    data_out <= data_in;
   end
 
 endmodule

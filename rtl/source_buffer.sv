@@ -9,10 +9,10 @@ module source_buffer (
   input  logic [5:0]   src_wr_addr,
   input  logic [255:0] src_wr_data,
 
-  input  logic         ring_rd_valid,
+  input  logic         src_rd_valid,
   input  logic         src_rd_buffer,
-  input  logic         ring_rd_bank,
-  input  logic [5:0]   ring_rd_addr,
+  input  logic         src_rd_bank,
+  input  logic [5:0]   src_rd_addr,
 
   output logic [255:0] beat_src
 );
@@ -29,8 +29,8 @@ module source_buffer (
 
   always_ff @(posedge clk) begin
     delay_buffer <= {delay_buffer[DELAY-2:0], src_rd_buffer};
-    delay_bank <= {delay_bank[DELAY-2:0], ring_rd_bank};
-    delay_addr[0] <= ring_rd_addr;
+    delay_bank <= {delay_bank[DELAY-2:0], src_rd_bank};
+    delay_addr[0] <= src_rd_addr;
     for (int stage = 1; stage < DELAY; stage++) begin
       delay_addr[stage] <= delay_addr[stage-1];
     end
@@ -40,7 +40,7 @@ module source_buffer (
     if (!core_rst_n) begin
       delay_valid <= '0;
     end else begin
-      delay_valid <= {delay_valid[DELAY-2:0], ring_rd_valid};
+      delay_valid <= {delay_valid[DELAY-2:0], src_rd_valid};
     end
   end
 
