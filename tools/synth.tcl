@@ -46,8 +46,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # bus stations
-# The stations stay modules, so that every cell of one carries its path and layout can hold it in its channel.
-set_keep_hierarchy ring_station ring_row_end bus_station
+# The stations and column taps stay modules, so that every cell of one carries its path and layout can hold it in
+# its channel.
+set_keep_hierarchy ring_station ring_row_end bus_station ring_tap ring_west_station
 
 read_rtl -top quailfinch_md {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
