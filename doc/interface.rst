@@ -650,8 +650,10 @@ The port is a four-phase handshake in ``reg_clk``. The requester drives
 them until ``reg_ack`` is 1. The unit then holds ``reg_ack`` at 1, with
 ``reg_rdata`` valid for a read, until it sees ``reg_req`` at 0, and then
 lowers ``reg_ack``. The next request may be raised once ``reg_ack`` is seen
-at 0. Every access is carried out in ``clk`` in one cycle, except a cost
-table access during a conversion, which waits for it. An access takes
+at 0. ``reg_we``, ``reg_addr`` and ``reg_wdata`` are ignored while
+``reg_req`` is 0 and during ``reg_rst_n``, and a read ignores ``reg_wdata``.
+Every access is carried out in ``clk`` in one cycle, except a cost table
+access during a conversion, which waits for it. An access takes
 about 10 ``reg_clk`` cycles.
 
 Frame parameters and commit
@@ -753,8 +755,12 @@ with the address and data that it was given, because those are held in
 ``clk`` registers, and the port refuses new requests until the ``clk``
 side reports itself idle. A request that had not reached the ``clk`` side
 is dropped. No access is applied with changed or cleared address or data.
-The minimum length of ``reg_rst_n`` covers the synchronizers. It need not
-cover a waiting access, which the idle report covers.
+A request that waited out ``rst_n`` and is cut by ``reg_rst_n`` before the
+``clk`` side takes it is either carried out with its own fields or dropped.
+The minimum length of ``reg_rst_n`` covers the synchronizers, and at the
+stated clocks it also outlasts the longest ``clk`` access (about 26 cycles,
+17 ns, for a table access behind a conversion). The idle report keeps the
+port safe with a shorter reset or a faster ``reg_clk``.
 
 Both together: the block starts as after power-up, except that the cost
 table keeps its contents. The above line and the left-column store need no

@@ -585,3 +585,33 @@ specification. Its runs:
    * - ``tiles``
      - an 8K-wide frame with two tile columns, left neighbors unavailable at
        column 60
+
+The sign-off command's mutants run on this bench. Four mutants survive
+because no legal stimulus at the ports can tell them apart from the design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port shows it
+   * - lost reset of ``best_valid`` in ``cost_unit``
+     - it follows a reset valid, so it is 0 from the second cycle of a reset
+       that lasts at least 8, and the entries it could load are rewritten
+       before they are read
+   * - busy level of ``register_port`` stuck at 0
+     - the ``reg_clk`` side reads it only after ``reg_rst_n``, and the 8-cycle
+       minimum (32 ns) outlasts the longest ``clk`` access (about 17 ns)
+   * - ``entry_started`` term of the superblock queue's start condition in
+       ``context_unit`` stuck at 1
+     - the entry at the start pointer is never valid and started at once,
+       because a superblock is scaled only after the one three ahead of it
+       was released
+   * - load condition of the ``acc_*`` registers of ``register_port``
+       inverted
+     - the held fields change only in the idle state, at least one
+       ``reg_clk`` period before the ``clk`` side can take a request, so the
+       registers hold the same value either way in the cycle that uses them
+
+Line and branch coverage of the eleven runs is 100% (1,096 lines, 494
+branches), with no exclusion.
+

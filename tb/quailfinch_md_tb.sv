@@ -72,6 +72,7 @@ module quailfinch_md_tb;
   real period_ns = 0.645;
   random_stream rng;
   random_stream idle_rng;
+  random_stream field_rng;
   int error_count = 0;
   logic [63:0] random_probe;
 
@@ -229,17 +230,20 @@ module quailfinch_md_tb;
     end
   end
 
-  // east backpressure, with dec_mode 0 ready, 1 random runs and 2 held low
+  // east backpressure, with dec_mode 0 ready, 1 random runs, 2 held low and 3 ready at random each cycle
   int dec_mode = 0;
   int dec_run = 0;
   int dec_low_max = 1;
   int dec_high_max = 1;
+  int dec_percent = 50;
 
   always @(posedge clk) begin : record_sink
     if (dec_mode == 0) begin
       dec_ready <= 1'b1;
     end else if (dec_mode == 2) begin
       dec_ready <= 1'b0;
+    end else if (dec_mode == 3) begin
+      dec_ready <= idle_rng.chance(dec_percent);
     end else if (dec_run > 0) begin
       dec_run--;
     end else if (dec_ready === 1'b1) begin
@@ -474,6 +478,24 @@ module quailfinch_md_tb;
   int register_phase = 0;
   realtime register_previous_edge = 0.0;
 
+  // Between requests the fields mostly name a shadow register with new data and
+  // a write, so that an access built from stale or idle fields shows in the
+  // read-back.
+  function automatic bit [44:0] idle_fields();
+    bit [11:0] address;
+    int pick;
+    pick = field_rng.below(40);
+    if (pick < 8)
+      address = LAMBDA_ADDR + 12'(pick);
+    else if (pick < 28)
+      address = PROB_ADDR + 12'(pick - 8);
+    else if (pick < 34)
+      address = SIGN_BIAS_ADDR;
+    else
+      address = 12'(field_rng.next());
+    return {field_rng.chance(90), address, 32'(field_rng.next())};
+  endfunction
+
   always @(posedge reg_clk) begin : register_driver
     if (reg_rst_n !== 1'b1) begin
       if (register_current != null) begin
@@ -485,9 +507,7 @@ module quailfinch_md_tb;
       end
       register_phase = 0;
       reg_req <= 1'b0;
-      reg_we <= idle_rng.chance(50);
-      reg_addr <= 12'(idle_rng.next());
-      reg_wdata <= 32'(idle_rng.next());
+      {reg_we, reg_addr, reg_wdata} <= idle_fields();
     end else begin
       if (register_phase == 1 && reg_ack === 1'b1) begin
         register_current.rdata = reg_rdata;
@@ -495,9 +515,7 @@ module quailfinch_md_tb;
         register_current.ack_time = register_previous_edge;
         register_phase = 2;
         reg_req <= 1'b0;
-        reg_we <= idle_rng.chance(50);
-        reg_addr <= 12'(idle_rng.next());
-        reg_wdata <= 32'(idle_rng.next());
+        {reg_we, reg_addr, reg_wdata} <= idle_fields();
       end else if (register_phase == 2 && reg_ack === 1'b0) begin
         register_current.done = 1;
         register_current.done_reset_count = core_reset_count;
@@ -653,6 +671,13 @@ module quailfinch_md_tb;
 
     function register_access start_access(bit write, bit [11:0] address, bit [31:0] data);
       register_access access;
+      bit [31:0] noise;
+      if (!write) begin
+        noise = 32'(field_rng.next());
+        if (field_value(address, noise) == mirror_value(address))
+          noise[0] = !noise[0];
+        data = noise;
+      end
       access = new(write, address, data);
       access.previous_value = mirror_value(address);
       register_queue.push_back(access);
@@ -745,6 +770,20 @@ module quailfinch_md_tb;
         wait_for_commit();
       else
         read_status();
+    endtask
+
+    // every register against the mirror, with CONTROL and STATUS only when no commit is due
+    task check_registers();
+      if (!commit_outstanding) begin
+        register_check(CONTROL_ADDR);
+        read_status();
+      end
+      register_check(SIGN_BIAS_ADDR);
+      register_check(LEAD_LIMIT_ADDR);
+      for (int s = 0; s < 8; s++)
+        register_check(LAMBDA_ADDR + 12'(s));
+      for (int i = 0; i < 20; i++)
+        register_check(PROB_ADDR + 12'(i));
     endtask
 
     task read_status();
@@ -1300,6 +1339,22 @@ module quailfinch_md_tb;
       wait_for_records(6000);
       register_write(LEAD_LIMIT_ADDR, 32'd640);
       register_check(LEAD_LIMIT_ADDR);
+
+      // Ready changes almost every cycle, at about the rate of depth-3 records,
+      // so that records arrive both while others wait and just as they move on.
+      wait_for_commit();
+      plan = vary_plan(plan, 1, 3);
+      program_set(plan);
+      queue_frame(3, 1, 1, plan, 0, 0, 1);
+      dec_mode = 3;
+      base = cycle;
+      while (records_outstanding() && cycle - base < 20000) begin
+        dec_percent = rng.between(45, 65);
+        wait_clk(rng.between(40, 400));
+      end
+      dec_mode = 0;
+      wait_for_records(6000);
+      check_registers();
       finish_run();
     endtask
 
@@ -1339,6 +1394,7 @@ module quailfinch_md_tb;
       bit write;
       bit [31:0] new_entry;
       register_access access;
+      register_access follow;
       bit [11:0] unlisted [8] = '{12'h004, 12'h00F, 12'h018, 12'h01F, 12'h034, 12'h0FF, 12'h200, 12'hFFF};
 
       power_up(0);
@@ -1363,6 +1419,14 @@ module quailfinch_md_tb;
       register_check(LEAD_LIMIT_ADDR);
       register_write(LEAD_LIMIT_ADDR, 32'd640);
       register_check(LEAD_LIMIT_ADDR);
+
+      // every shadow register with a value of its own, then the whole map
+      register_write(SIGN_BIAS_ADDR, 32'(rng.next()));
+      for (int s = 0; s < 8; s++)
+        register_write(LAMBDA_ADDR + 12'(s), 32'(rng.next()));
+      for (int i = 0; i < 20; i++)
+        register_write(PROB_ADDR + 12'(i), 32'(rng.next()));
+      check_registers();
 
       // one-superblock frames at full rate, each with its own set
       shared = probability_pool[0];
@@ -1432,15 +1496,31 @@ module quailfinch_md_tb;
           @(negedge clk);
         wait_clk(rng.between(0, 14));
         source_limit = 64'h7FFFFFFFFFFFFFFF;
+
+        // In the last four, reg_rst_n falls while the clk side may hold the
+        // access behind the conversion, and another table access follows in the
+        // first reg_clk cycle after the reset.
+        follow = null;
+        if (k >= 4) begin
+          #(0.001 * rng.below(4000));
+          pulse_register_reset(REGISTER_RESET_CYCLES);
+          follow = start_access(1, COST_TABLE_ADDR + 12'(unused), 32'(rng.next()));
+        end
         if (write) begin
           finish_write(access);
-          table_plan[shared] = new_entry;
+          table_plan[shared] = mirror_table[shared];
         end else begin
           finish_check(access);
+        end
+        if (follow != null) begin
+          finish_write(follow);
+          register_check(COST_TABLE_ADDR + 12'(unused));
+          register_check(COST_TABLE_ADDR + 12'(shared));
         end
         wait_for_commit();
         wait_for_records(4000);
       end
+      check_registers();
       finish_run();
     endtask
 
@@ -1475,6 +1555,7 @@ module quailfinch_md_tb;
       register_check(LAMBDA_ADDR + 12'd5);
       register_check(PROB_ADDR + 12'd3);
       register_check(COST_TABLE_ADDR + 12'(plan.probability[0]));
+      check_registers();
       program_set(plan);
       wait_for_records(4000);
 
@@ -1541,6 +1622,7 @@ module quailfinch_md_tb;
         if (address >= COST_TABLE_ADDR)
           table_plan[address - COST_TABLE_ADDR] = mirror_table[address - COST_TABLE_ADDR];
       end
+      check_registers();
       register_write(LEAD_LIMIT_ADDR, 32'd640);
       register_check(SIGN_BIAS_ADDR);
       check_status();
@@ -1602,6 +1684,7 @@ module quailfinch_md_tb;
       register_check(CONTROL_ADDR);
       register_check(LEAD_LIMIT_ADDR);
       check_status();
+      check_registers();
       program_set(plan);
       wait_for_records(4000);
       finish_run();
@@ -1634,6 +1717,7 @@ module quailfinch_md_tb;
         pulse_register_reset(REGISTER_RESET_CYCLES);
         finish_write(access);
         register_check(address);
+        check_registers();
       end
 
       clk_length = int'(length * REGISTER_PERIOD_NS / period_ns) + 2;
@@ -1655,6 +1739,25 @@ module quailfinch_md_tb;
         wait_clk(k);
         pulse_core_reset(CORE_RESET_CYCLES);
         finish_check(access);
+      end
+
+      // A request raised during rst_n is taken no earlier than 32 clk cycles
+      // after the reset ends. reg_rst_n falls at 1 ns steps from the end of
+      // rst_n to past that moment, while the idle fields name other registers.
+      for (int k = 0; k < 24; k++) begin
+        address = LAMBDA_ADDR + 12'(k % 8);
+        core_reset_begin();
+        access = start_access(1, address, 32'(rng.between(1, 65535)));
+        while (!access.raised)
+          @(negedge reg_clk);
+        repeat (CORE_RESET_CYCLES)
+          @(posedge clk);
+        @(negedge clk);
+        core_reset_end();
+        #(1.0 * k + 0.001 * rng.below(1000));
+        pulse_register_reset(REGISTER_RESET_CYCLES);
+        finish_write(access);
+        check_registers();
       end
 
       register_check(LEAD_LIMIT_ADDR);
@@ -1880,6 +1983,7 @@ module quailfinch_md_tb;
       seed = 1;
     rng = new(64'(seed));
     idle_rng = new(64'(seed) + 64'd7777);
+    field_rng = new(64'(seed) + 64'd4099);
     model = new();
     model_state = new();
     model_state.left_valid = 0;

@@ -1,0 +1,100 @@
+Quailfinch-MD integration notes
+===============================
+
+Quailfinch-MD is delivered as one hardened ASAP7 block, ``quailfinch_md``,
+for each of the chip's four encoder cores. These notes give what chip
+integration needs beside the interface document: the views, the pins, the
+clocks, the supplies and the timing budgets at the boundary.
+
+Views
+-----
+
+``make handoff`` builds the views from the routed database into
+``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``quailfinch_md.gds``
+   * - abstract
+     - ``quailfinch_md.lef``
+   * - timing, slow and fast corners
+     - ``quailfinch_md_ss.lib``, ``quailfinch_md_ff.lib``
+   * - netlist
+     - ``quailfinch_md.v``
+   * - parasitics
+     - ``quailfinch_md.spef``
+   * - constraints, by mode
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+
+Each timing view is written in a session that has only its own corner
+loaded, because a view written with several corners loaded takes the slow
+clock-to-output and hides hold misses at the level above.
+
+Outline and pins
+----------------
+
+The block is a 2:1 rectangle with its short edges west and east. The
+prediction and source streams enter on the west edge, the decision records
+leave on the east edge at mid-height, and the register port, clocks, resets
+and scan ports are on the south edge. West and east pins are on M4 and M6,
+south pins on M5 and M7. The block uses M1 to M7 for signals and M8 and M9
+for its supply mesh. The motion stage abuts the west edge, and the entropy
+stage is across the core from the east edge.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.55 GHz (0.645 ns) and ``reg_clk`` at 250 MHz (4.0 ns),
+asynchronous to each other. In scan shift both run at 100 MHz. The block
+has its own clock tree from each clock pin, so the chip's tree should
+deliver the clock to the pin and balance against the block's insertion delay
+given in the run records. ``rst_n`` and ``reg_rst_n`` are asynchronous at the
+pins and synchronized inside, and the interface document gives their minimum
+lengths.
+
+Timing budgets at the boundary
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+     - reason
+   * - ``pred_*``, ``src_*``
+     - 260 ps
+     - 290 ps
+     - the motion stage abuts
+   * - ``dec_*``
+     - 320 ps
+     - 320 ps
+     - the entropy stage is across the core
+   * - ``reg_*``
+     - 1.8 ns
+     - 1.8 ns
+     - register port, on ``reg_clk``
+
+Port delays count from the mean clock arrival at the block's registers.
+Every data port is registered at the pin, except ``dec_ready``, which also
+drives the load of the east pin register through one gate.
+
+Power
+-----
+
+The supply mesh on M8 and M9 is fed over the block's top-layer pins. The
+macros are counted at 2.5 mW for each 64x256 and 256x128 macro and 1 mW for
+each smaller one, 90.5 mW in all. The static drop limit of 3% is the block's
+share. The chip's own drop to the block's pins comes on top of it.
+
+Test
+----
+
+There are 16 scan chains, 15 on ``clk`` and one on ``reg_clk``, between
+``scan_in[i]`` and ``scan_out[i]``. ``scan_out`` is gated by ``scan_en`` and
+is 0 in functional operation. The clock gates take ``scan_en`` as their test
+enable, so every register shifts in ``shift`` mode.
