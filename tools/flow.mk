@@ -15,4 +15,8 @@ DRAW = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit
 
 # simulation: a four-state run of sources and cell models, taking -f and --top
 POPPY ?= poppy
-SIMULATOR = $(POPPY) sim
+SIMULATE = $(POPPY) sim --threads 4 -nospecify
+
+# GDS: KLayout's Python module streams the routed DEF with the cells' own layouts
+PYTHON_EXE ?= /opt/eda/bin/python
+STREAM = $(PYTHON_EXE) flow/merge_gds.py

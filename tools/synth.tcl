@@ -53,7 +53,7 @@ set_keep_hierarchy ring_station ring_row_end bus_station ring_tap ring_west_stat
 read_rtl -top quailfinch_md {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+synthesize -stages $reports/stages
 report_results
 report_cell_usage > $reports/cell_usage.txt
 report_design_area > $reports/area.txt
