@@ -1,4 +1,5 @@
 source flow/setup.tcl
+read_libraries slow
 read_physical_views
 read_verilog $::env(FLOW_NETLIST)
 link_design quailfinch_md
@@ -57,11 +58,18 @@ set_wire_values
 
 # depth ring
 # Three rows of ten 64x256 macros along the north edge, last at the top. Every column has a channel on its pin side
-# (west), and channels 3, 6 and 9 are twice as wide for the bus stations.
+# (west), and channels 3, 6 and 9 are twice as wide for the bus stations. Macros stacked in one column keep 2.16 um
+# apart, a whole number of rows and M4 tracks, because the pins at a macro's top and bottom corners (rd_out[0],
+# clk, ce_in, we_in) left spacing faults on M4 where two macros abutted.
 set ring_width 33.25
 set ring_height 46.8
+set stack_gap 2.16
 set channel_width {8 8 8 16 8 8 16 8 8 16}
-set ring_bottom [expr {$core_y1 - 3 * $ring_height}]
+set ring_y {}
+for {set row 0} {$row < 3} {incr row} {
+  lappend ring_y [expr {$core_y1 - ($row + 1) * $ring_height - $row * $stack_gap}]
+}
+set ring_bottom [lindex $ring_y 2]
 set column_x {}
 set channel_x {}
 set x $core_x0
@@ -74,7 +82,7 @@ foreach width $channel_width {
 set row_end_x $x
 foreach inst [$block getInsts] {
   if {![regexp {u_depth_ring\W+u_row(\d)_col(\d)\W+u_macro$} [$inst getName] -> row column]} continue
-  set y [expr {$core_y1 - ($row + 1) * $ring_height}]
+  set y [lindex $ring_y $row]
   place_macro -macro_name [$inst getName] -location [list [lindex $column_x $column] $y] -orientation R0 -exact
 }
 
@@ -102,8 +110,8 @@ set east_x [snap_down [expr {$above_x - 8 - 16.72}] $site_width]
 set east_macros [dict create \
   {u_context_unit\W+u_above_line\W+u_macro$} [list $above_x $core_y0] \
   {u_record_buffer\W+u_record_mem0\W+u_macro$} [list $east_x $core_y0] \
-  {u_record_buffer\W+u_record_mem1\W+u_macro$} [list $east_x [expr {$core_y0 + 21.6}]] \
-  {u_context_unit\W+u_cost_table\W+u_macro$} [list $east_x [expr {$core_y0 + 43.2}]]]
+  {u_record_buffer\W+u_record_mem1\W+u_macro$} [list $east_x [expr {$core_y0 + 21.6 + $stack_gap}]] \
+  {u_context_unit\W+u_cost_table\W+u_macro$} [list $east_x [expr {$core_y0 + 2 * (21.6 + $stack_gap)}]]]
 foreach inst [$block getInsts] {
   dict for {pattern location} $east_macros {
     if {[regexp $pattern [$inst getName]]} {
@@ -131,9 +139,8 @@ set halo_y 0.54
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
-# bus stations
-# The command and read-data registers of each station stay in its channel, and those of the row end east of
-# column 9. Other cells may share the boxes.
+# held groups
+# Cells of a group stay in its box.
 proc region_group {name box} {
   global block
   set region [odb::dbRegion_create $block $name]
@@ -142,46 +149,65 @@ proc region_group {name box} {
   set group [odb::dbGroup_create $region $name]
   return $group
 }
-set station_column {station3 3 station6 6 station9 9}
+
+# bus stations, read taps and ring commands
+# The command and read-data registers of each station stay in its channel, and those of the row end east of
+# column 9. The AND-OR tap of column c stands in channel c of its row, on the macro's pin side, and shares the box
+# of the station in channels 3, 6 and 9. The west copy of the command registers drives columns 0 to 2 and the first
+# station of all three rows, and shares channel 2 of the middle row with its tap, within 160 um of all these loads.
 set members [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {u_depth_ring\W+u_row(\d)_(station[369]|rowend)\W} [$inst getName] -> row station]} {
+    regsub station $station channel station
     dict lappend members "row${row}_$station" $inst
+  } elseif {[regexp {u_depth_ring\W+u_row(\d)_tap(\d)\W} [$inst getName] -> row column]} {
+    dict lappend members "row${row}_channel$column" $inst
+  } elseif {[regexp {^u_ingress\W+u_ring_west\W} [$inst getName]]} {
+    dict lappend members row1_channel2 $inst
   }
 }
+# A group's box keeps every other cell out, so each box leaves the west side of its channel, 5 um of an 8 um channel
+# and 4 um of a station channel, and the east half of the row end, to the repeaters of the write bus, the column
+# decode and, in channel 0, the west pin registers with their hold buffers.
+set held_width {2.5 2.5 2.5 11.5 2.5 2.5 11.5 2.5 2.5 11.5}
 dict for {name insts} $members {
-  regexp {row(\d)_(\w+)} $name -> row station
-  set y0 [expr {$core_y1 - ($row + 1) * $ring_height + $halo_y}]
-  set y1 [expr {$core_y1 - $row * $ring_height - $halo_y}]
-  if {$station eq "rowend"} {
-    set box [list [expr {$row_end_x + $halo_x}] $y0 $core_x1 $y1]
+  regexp {row(\d)_(\w+)} $name -> row place
+  set y0 [expr {[lindex $ring_y $row] + $halo_y}]
+  set y1 [expr {[lindex $ring_y $row] + $ring_height - $halo_y}]
+  if {$place eq "rowend"} {
+    set box [list [expr {$row_end_x + $halo_x}] $y0 [snap [expr {($row_end_x + $core_x1) / 2}] $site_width] $y1]
   } else {
-    set column [dict get $station_column $station]
-    set box [list [lindex $channel_x $column] $y0 [expr {[lindex $column_x $column] - $halo_x}] $y1]
+    regexp {channel(\d)} $place -> column
+    set x1 [expr {[lindex $column_x $column] - $halo_x}]
+    set box [list [snap_down [expr {$x1 - [lindex $held_width $column]}] $site_width] $y0 $x1 $y1]
   }
   set group [region_group $name $box]
   foreach inst $insts { $group addInst $inst }
-  puts "station $name: [llength $insts] cells in {$box}"
+  puts "ring $name: [llength $insts] cells in {$box}"
 }
 
 # drop stations
-# The first drop stands under the ring at its east end, between the east macros and the ring, and the second in the
-# upper south band 80 um further west. The boxes keep the row end to drop and the drop to drop hops within 160 um.
-set east_top [expr {$core_y0 + 43.2 + 42.0}]
-set drop0_box [list [expr {$row_end_x - 60}] [expr {$east_top + $halo_y}] $row_end_x [expr {$ring_bottom - $halo_y}]]
+# The first drop stands under the ring at its east end, west of the east macros, and the second in the upper south
+# band 80 um further west. The boxes keep the row end to drop and the drop to drop hops within 160 um.
+set drop0_box [list [expr {$row_end_x - 60}] [expr {$ring_bottom - 11}] [expr {$east_x - $halo_x}] \
+  [expr {$ring_bottom - $halo_y}]]
 set drop1_box [list [expr {$row_end_x - 140}] [expr {$ring_bottom - 20}] [expr {$row_end_x - 100}] \
   [expr {$ring_bottom - $halo_y}]]
 
-# ring commands
-# The write and read command registers of ingress drive columns 0 to 2 and the first station of all three rows. They
-# stand in channel 2 of the middle row, within 160 um of every one of these loads.
-set command_box [list [lindex $channel_x 2] [expr {$ring_bottom + $ring_height + $halo_y}] \
-  [expr {[lindex $column_x 2] - $halo_x}] [expr {$ring_bottom + 2 * $ring_height - $halo_y}]]
+# credit stations
+# The credit return crosses the south band from egress at the east end to the scheduler in its western half. Its
+# two stations stand at about one and two thirds of that way.
+set credit_y0 [expr {$core_y0 + 64}]
+set credit_box0 [list [expr {$core_x0 + 0.70 * $core_width}] $credit_y0 [expr {$core_x0 + 0.70 * $core_width + 8}] \
+  [expr {$credit_y0 + 10}]]
+set credit_box1 [list [expr {$core_x0 + 0.47 * $core_width}] $credit_y0 [expr {$core_x0 + 0.47 * $core_width + 8}] \
+  [expr {$credit_y0 + 10}]]
 
 set held [dict create \
   drop0 [list $drop0_box {u_depth_ring\W+u_drop0\W}] \
   drop1 [list $drop1_box {u_depth_ring\W+u_drop1\W}] \
-  ring_commands [list $command_box {^u_ingress\W+(ring_(wr|rd)_(valid|slot|bank|addr|tag)|tag_\w+)\y}]]
+  credit0 [list $credit_box0 {^u_egress\W+credit_station0\y}] \
+  credit1 [list $credit_box1 {^u_egress\W+credit_station1\y}]]
 dict for {name entry} $held {
   lassign $entry box pattern
   set group [region_group $name $box]
@@ -191,6 +217,9 @@ dict for {name entry} $held {
       $group addInst $inst
       incr count
     }
+  }
+  if {!$count} {
+    error "region $name holds no cell"
   }
   puts "region $name: $count cells in {$box}"
 }
@@ -236,7 +265,7 @@ proc bus {name msb lsb} {
 }
 
 for {set row 0} {$row < 3} {incr row} {
-  set y0 [expr {$core_y1 - ($row + 1) * $ring_height}]
+  set y0 [lindex $ring_y $row]
   spread_pins [bus pred_data [expr {256 * $row + 255}] [expr {256 * $row}]] west {M4 M6} \
     [expr {$y0 + 1}] [expr {$y0 + $ring_height - 1}]
 }

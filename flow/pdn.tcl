@@ -12,11 +12,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # M8 straps
 # M8 runs along the rails, and a strap over a rail of the other supply would block the stacks of that rail. The M8
-# straps are therefore 0.08 um wide and lie midway between two rails, clear of every stack. A VDD and a VSS strap
-# follow every 16 rows.
+# straps therefore lie midway between two rails. They are 0.06 um wide, because the M8 pads of the rail stacks on
+# either side then keep 0.045 um from them, where 0.08 um left 0.035 um against the 0.04 um spacing rule. A VDD
+# and a VSS strap follow every 16 rows.
 set block [ord::get_db_block]
 set core_box [$block getCoreArea]
-set m8_width 0.08
+set m8_width 0.06
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {8 * 0.27 - $m8_width}] -pitch [expr {16 * 0.27}] \
   -offset [expr {0.135 - $m8_width / 2}] -starts_with POWER
 
@@ -60,8 +61,9 @@ pdngen
 
 # M6 budget over the ring
 # Over a row of 64x256 macros only M6 runs east to west, and the buses need about 540 of its 731 tracks. Every via
-# stack on a macro rail takes an M6 track, so on every 64x256 macro the stacks are kept on every other pair of VDD
-# and VSS rails and removed from the rest. That leaves 61 of the 122 rails, each still fed at every M9 strap.
+# stack on a macro rail takes two or three M6 tracks where it stands, so on every 64x256 macro the stacks are kept on
+# every fourth pair of VDD and VSS rails and removed from the rest. With every other pair the first routed layout
+# still left shorts on M6 over the macros. That leaves 32 of the 122 rails, each still fed at every M9 strap.
 set macro_rails {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
@@ -79,7 +81,7 @@ foreach inst [$block getInsts] {
     set rails [lsort -integer -index 0 $rails]
     set index 0
     foreach rail $rails {
-      if {$index % 2} {
+      if {$index % 4} {
         lappend macro_rails [list $net_name [$box xMin] [lindex $rail 0] [$box xMax] [lindex $rail 1]]
       }
       incr index
@@ -106,12 +108,13 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+# The stack's landing pads on M5 to M8 go with its vias, or they would be left floating.
 set removed 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      if {![$sbox isVia]} continue
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] ni {M5 M6 M7 M8}} continue
       set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
       set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
       if {[dict exists $stacks "$x,$y"]} {
@@ -121,4 +124,4 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "pdn: [dict size $stacks] via stacks ($removed vias) taken off alternate rail pairs of the 64x256 macros"
+puts "pdn: [dict size $stacks] via stacks ($removed vias and pads) taken off three of every four rail pairs of the 64x256 macros"

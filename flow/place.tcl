@@ -1,4 +1,5 @@
 source flow/setup.tcl
+read_libraries slow
 read_db $build/floorplan.odb
 read_constraints
 set_wire_values
@@ -13,13 +14,25 @@ global_placement -timing_driven -density 0.65
 source flow/scan.tcl
 stitch_scan_chains
 
+# port buffers
+# Every port that switches gets a buffer of its own, which sign-off asks for. scan_en is held by case analysis and
+# gets its tree from repair below.
+buffer_ports
+
 # repair and legalization
 # scan_en is held by case analysis in both modes and still needs its buffer tree, so its net is repaired too.
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
+
+# setup repair at the slow corner
+# The repair starts from legal rows, because cells that it finds overlapping are legalized far from their nets
+# afterwards. Hold waits for the tree.
+repair_timing -setup
+detailed_placement
 check_placement
 report_design_area
+report_vt_share
 
 write_db $build/place.odb
 write_def $build/place.def

@@ -37,6 +37,25 @@ fix of every run that decided something.
      - not run
      - 15,109 (after scan swap)
 
+   * - 003
+     - 3b13e47
+     - detailed routing, whole sign-off
+     - -27.2 (sign-off)
+     - -31.5 (sign-off)
+     - met (sign-off, every corner)
+     - 16% of the die over 115%
+     - 47
+     - see record
+   * - 004
+     - 3b13e47 and the layout scripts of this landing
+     - GDS
+     - +10.5 (placed, after repair)
+     - 0 (placed)
+     - not judged
+     - 27% of the die over 115%
+     - 0
+     - see record
+
 Records
 -------
 
@@ -44,3 +63,6 @@ Records
   ``SATD_PIXELS``.
 - ``002-first-placement.rst``: the outline, placed timing and the ring
   congestion that the RTL had to fix.
+- ``003-first-route-signoff.rst``: the first routed layout and the first
+  whole sign-off, with its failures and their causes.
+- ``004-routed-final.rst``: the layout with no router violations.

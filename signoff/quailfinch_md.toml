@@ -2,10 +2,13 @@ include = "signoff/quailfinch_md.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/quailfinch_md.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -42,3 +45,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched in layout between scan_in and the scan_out gates"
+
+[[allow]]
+what = "unread_input"
+names = ["src_header[21]", "src_header[22]", "src_header[23]", "src_header[24]", "src_header[25]", "src_header[26]", "src_header[27]", "src_header[28]", "src_header[29]", "src_header[30]", "src_header[31]"]
+reason = "reserved header bits, which the interface document says are ignored"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.ack_level", "u_register_port.busy_level", "u_register_port.req_level"]
+reason = "request, acknowledge and busy levels of the four-phase register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_addr", "u_register_port.held_we", "u_register_port.held_wdata"]
+to = ["u_register_port.acc_addr", "u_register_port.acc_we", "u_register_port.acc_wdata"]
+reason = "request fields held in reg_clk flops until the synchronized request level returns; clk copies them when it sees the level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_rdata"]
+to = ["u_register_port.reg_rdata"]
+reason = "read data held in clk flops until the synchronized acknowledge returns; reg_clk loads it when it sees the acknowledge"
+
+[[retimed]]
+registers = ["u_node_sums.*"]
+reason = "synthesis drops the node sums' constant bits (bit 0 of every SATD and the unused top bits), so the remaining bits pair under shifted names; the equivalence check proves the netlist equal to the RTL"
