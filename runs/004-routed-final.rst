@@ -33,6 +33,18 @@ images``). This is the layout of the picture in the README.
      - 
      - 14.8% (17,023 of 115,042)
 
+The project's own checks on this layout (``make check-floorplan
+check-bus-hops check-slvt``)::
+
+    CHECK start_utilization PASS 62.53% of the core in cells and macros
+    CHECK ring_arrangement PASS three rows of ten, last at the top
+    CHECK bus_hops FAIL 4929 hops over 160 um, the longest 298.1 um from
+    u_depth_ring/u_row0_rowend/data_out[47] to u_depth_ring/u_drop0/data_out[47]
+    CHECK slvt_share PASS 14.77% of 115239 standard cells are SLVT
+
+The drop stations stand too far from the row ends; they are to be held
+between the row end and the distortion engine, at most 160 um from each.
+
 Not yet judged: the whole sign-off of this layout (DRC, LVS, grid, drop,
 slack) did not fit in the session and is the next run. The sign-off
 command's slack and electrical checks were started on it; their figures
