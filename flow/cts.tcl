@@ -24,7 +24,10 @@ set clock_net [[$block findBTerm clk] getNet]
 # share of the leakage.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 60
-set register_roots [lmap iterm [$clock_net getITerms] { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+set register_roots {}
+foreach iterm [$clock_net getITerms] {
+  lappend register_roots [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
 
 # SRAM clock branch
 # The macros get a tree of their own from the clk pin. Reaching them takes about as long as reaching the registers,

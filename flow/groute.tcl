@@ -37,10 +37,12 @@ proc remove_needless_hold_buffers {} {
 # Wires that the routes lengthened are repaired at both corners, and only the nets that changed are routed again.
 # The second round mends the nets that the first one's routes led round crowded places.
 bar_slvt
+source flow/scan.tcl
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   remove_needless_hold_buffers
-  repair_design
+  size_scan_enable_tree
+  repair_design -case_ports
   repair_timing
   detailed_placement
   global_route -end_incremental

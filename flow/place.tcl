@@ -20,7 +20,8 @@ stitch_scan_chains
 buffer_ports
 
 # repair and legalization
-# scan_en is held by case analysis in both modes and still needs its buffer tree, so its net is repaired too.
+# scan_en is held by case analysis in both modes and still needs its buffer tree, so its net is repaired too, here
+# and in every later repair.
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

@@ -36,7 +36,7 @@ puts "detailed route: $left markers left"
 set_repair_cells
 bar_slvt
 repair_routed_timing -rounds 3 -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -route_args [list -output_drc $build/route_drc.rpt]
+  -design_args -case_ports -route_args [list -output_drc $build/route_drc.rpt]
 set left [finish_route]
 puts "repaired route: $left markers left"
 report_vt_share

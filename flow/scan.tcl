@@ -156,3 +156,61 @@ proc stitch_scan_chains {} {
     incr index
   }
 }
+
+# size the scan enable tree for its loads
+# scan_en is held by case analysis in both modes, so timing and repair see no slew on its tree, while sign-off checks
+# the slew at every SE pin. Each buffer and inverter of the tree gets at least one unit of drive for every 6 fF that
+# it drives, wire counted at 0.2 fF a micron of the net's bounding box and 1 fF a pin. Hold cells that repair used
+# as buffers there become plain buffers.
+proc size_scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set sizes {INV {1 2 3 4 5 6 8 11 13} BUF {2 3 4 5 6f 8 10 12f 16f 24}}
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  set resized 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} continue
+      if {[regexp {^HB\dxp67_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt]} {
+        set kind BUF
+        set size 0
+      } elseif {![regexp {^(INV|BUF)x(\d+f?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> kind size vt]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set load_net [$output getNet]
+      if {$load_net eq "NULL"} continue
+      lappend nets $load_net
+      set xs {}
+      set ys {}
+      set pins 0
+      foreach load [$load_net getITerms] {
+        lassign [$load getAvgXY] found x y
+        if {!$found} continue
+        lappend xs $x
+        lappend ys $y
+        incr pins
+      }
+      set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+      set drive [expr {(0.2 * $span + $pins) / 6.0}]
+      set wanted ""
+      foreach choice [dict get $sizes $kind] {
+        if {[string trimright $choice f] >= $drive} {
+          set wanted $choice
+          break
+        }
+      }
+      if {$wanted eq ""} {
+        set wanted [lindex [dict get $sizes $kind] end]
+      }
+      if {[string trimright $wanted f] <= [string trimright $size f]} continue
+      $inst swapMaster [$db findMaster ${kind}x${wanted}_ASAP7_75t_$vt]
+      incr resized
+    }
+  }
+  puts "scan: $resized cells of the scan enable tree made stronger"
+}
