@@ -98,6 +98,20 @@ class Hops:
             end = (cell, cell_pin)
 
 
+BIT = re.compile(r"\[\d+\]|_\d+_|\$_\w+_\w*")
+
+
+def group_long_hops(long_hops):
+    # long hops grouped by the driver's and the load's register name without bit indices
+    groups = {}
+    for length, name in long_hops:
+        start, end = name.split(" to ")
+        key = (BIT.sub("", start.rsplit("/", 1)[0]), BIT.sub("", end.rsplit("/", 1)[0]))
+        count, worst = groups.get(key, (0, 0.0))
+        groups[key] = (count + 1, max(worst, length))
+    return groups
+
+
 def route_graph(wires):
     # a branch may start inside another segment, so segments are split at every point that lies on them
     # layers are not told apart, which can only shorten a path where a branch crosses another at a via
@@ -155,6 +169,7 @@ def main(report):
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--groups", type=int, default=20, help="groups of long hops to list")
     arguments = parser.parse_args()
 
     design = Design(arguments.def_path, kit_lefs(arguments.platform), routes=True)
@@ -220,6 +235,9 @@ def main(report):
     else:
         measure = "placed and routed" if routed else "placed"
         reason = f"every {measure} hop within {HOP_LIMIT_UM:.0f} um, the longest {longest[0]:.1f} um from {longest[1]}"
+    for (driver_group, load_group), (count, length) in sorted(group_long_hops(long_hops).items(),
+                                                               key=lambda item: -item[1][0])[:arguments.groups]:
+        print(f"LONG {count} hops from {driver_group} to {load_group}, the longest {length:.1f} um")
     report.check("bus_hops", not empty and not unrouted and not long_hops, reason)
 
 

@@ -14,10 +14,13 @@ CHECK_MODELS ?= $(sort $(wildcard sim/macros/*.sv))
 CHECK_CASES := tests/cases/checks
 PYTHON ?= python3 -B
 
-# runs a check, keeps its log and passes on its verdict
+# runs a check, keeps its log, and judges its verdicts against the listed misses of signoff/pending: a failing
+# check passes only where a row lists it, and a listed check that passes fails until its row is removed
+PENDING ?= signoff/pending
 define run_check
 	@mkdir -p $(CHECKS_BUILD)
-	@$(PYTHON) $(2) > $(CHECKS_BUILD)/$(1).log 2>&1; status=$$?; cat $(CHECKS_BUILD)/$(1).log; exit $$status
+	@$(PYTHON) $(2) > $(CHECKS_BUILD)/$(1).log 2>&1; status=$$?; cat $(CHECKS_BUILD)/$(1).log; \
+	  $(PYTHON) scripts/listed_misses.py --log $(CHECKS_BUILD)/$(1).log --status $$status --pending $(PENDING)
 endef
 
 # runs a check on a fault input, which must fail with the given line
@@ -33,7 +36,7 @@ endef
 
 .PHONY: checks check-floorplan check-scan check-bus-hops check-slvt check-reset-x
 .PHONY: check-faults check-fault-floorplan check-fault-scan-chains check-fault-scan-shift
-.PHONY: check-fault-bus-hops check-fault-slvt check-fault-reset-x
+.PHONY: check-fault-bus-hops check-fault-slvt check-fault-reset-x check-fault-listed-unlisted check-fault-listed-stale
 
 checks: check-floorplan check-scan check-bus-hops check-slvt check-reset-x
 
@@ -58,7 +61,7 @@ check-reset-x:
 
 # fault inputs
 check-faults: check-fault-floorplan check-fault-scan-chains check-fault-scan-shift check-fault-bus-hops \
-  check-fault-slvt check-fault-reset-x
+  check-fault-slvt check-fault-reset-x check-fault-listed-unlisted check-fault-listed-stale
 
 check-fault-floorplan:
 	$(call expect_fault,floorplan,scripts/check_floorplan.py --def $(CHECK_CASES)/floorplan_rotated_macro.def \
@@ -87,3 +90,12 @@ check-fault-reset-x:
 	$(call expect_fault,reset_x,scripts/check_reset_x.py --netlist $(CHECK_CASES)/reset_unknown_ready.v \
 	  --platform $(CHECK_PLATFORM) --simulator "$(SIMULATE)" --work $(CHECKS_BUILD)/faults/reset_x,\
 	  CHECK reset_x_netlist FAIL unknown after reset: pred_ready)
+
+# the judge of listed misses: a failing check that no row lists, and a listed check that passes
+check-fault-listed-unlisted:
+	$(call expect_fault,listed_unlisted,scripts/listed_misses.py --log $(CHECK_CASES)/listed_fail.log --status 1 \
+	  --pending $(CHECK_CASES)/listed_pending,JUDGE FAIL slvt_share fails and signoff/pending does not list it)
+
+check-fault-listed-stale:
+	$(call expect_fault,listed_stale,scripts/listed_misses.py --log $(CHECK_CASES)/listed_pass.log --status 0 \
+	  --pending $(CHECK_CASES)/listed_pending,JUDGE FAIL bus_hops passes and signoff/pending still lists it)

@@ -7,9 +7,9 @@ CI_OUT := build/ci
 
 ci: ci-function ci-flow ci-early ci-layout ci-checks ci-equiv
 
-# bench, lock and design, and the mutants once the bench passes
+# bench, lock and design, line and branch coverage (from RTL freeze on), and the mutants
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/function
 
 # the flow at full size through detailed routing
 ci-flow:
@@ -24,9 +24,11 @@ ci-early: ci-flow
 ci-layout: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,slack -j 8 --out $(CI_OUT)/layout
 
-# the project's own floorplan, scan, bus-hop and SLVT checks
+# the project's own floorplan, scan, bus-hop, SLVT and four-state checks, each judged against the listed misses,
+# and each check's fault input
 ci-checks: ci-flow
 	$(MAKE) check-floorplan check-scan check-bus-hops check-slvt check-reset-x
+	$(MAKE) check-faults
 
 # the last netlist of the flow against the RTL
 ci-equiv: ci-flow
