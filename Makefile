@@ -79,7 +79,7 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp
 	$(call run_stage,clock tree,$(FLOW_DIR)/cts.log,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/cts.tcl)
 
 # global route and its repair
-$(FLOW_DIR)/groute.stamp: $(FLOW_DIR)/cts.odb $(CONSTRAINTS) $(LAYOUT_SETUP) flow/groute.tcl flow/scan.tcl FORCE
+$(FLOW_DIR)/groute.stamp: $(FLOW_DIR)/cts.odb $(CONSTRAINTS) $(LAYOUT_SETUP) flow/groute.tcl flow/scan.tcl flow/ports.tcl FORCE
 	$(stamp)
 
 $(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.stamp
@@ -126,7 +126,7 @@ $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 # Repair rounds with sign-off's parasitics, routed incrementally into a database of its own.
 ECO_PARASITICS ?= $(BUILD)/signoff_slack/parasitics
 
-$(ECO_DIR)/final.odb: $(FLOW_DIR)/final.odb $(CONSTRAINTS) $(LAYOUT_SETUP) flow/eco.tcl flow/scan.tcl
+$(ECO_DIR)/final.odb: $(FLOW_DIR)/final.odb $(CONSTRAINTS) $(LAYOUT_SETUP) flow/eco.tcl flow/scan.tcl flow/ports.tcl
 	@mkdir -p $(ECO_DIR)
 	$(call run_stage,eco,$(ECO_DIR)/eco.log,FLOW_BUILD=$(FLOW_DIR) FLOW_ECO=$(ECO_DIR) \
 	  FLOW_PARASITICS=$(ECO_PARASITICS) $(LAYOUT) flow/eco.tcl)

@@ -50,6 +50,17 @@ for {set round 1} {$round <= 2} {incr round} {
   puts [format "round %d: setup %.1f ps, hold %.1f ps at the fast corner" $round [worst_slack -max -scene func_slow] \
     [worst_slack -min -scene func_fast]]
 }
+
+# port buffers
+# The last round can leave a gate on an input port beside the port's buffer; it gets a buffer of its own here.
+source flow/ports.tcl
+global_route -start_incremental
+if {[buffer_bare_inputs]} {
+  detailed_placement
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 check_placement
 report_design_area
 report_vt_share
