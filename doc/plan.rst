@@ -496,8 +496,40 @@ gives the figures of the first synthesis.
 West and east pins are on M4 and M6, the south pins on M5 and M7. Signals
 route on M2 to M7, and the grid uses M8 and M9.
 
+Held placement
+~~~~~~~~~~~~~~
+
+The 160 um hop limit leaves about 28 um over the 132 um between stations,
+so a bus register cannot stand just anywhere in its channel: with each
+station's 256 registers spread over its channel, the routed hops of run 004
+reached 230 um. The floorplan therefore holds the bus registers in bit
+slices, eight to a box, so that bit ``i`` has the same place in every box
+along its bus and a hop is about the distance between two boxes.
+
+- In a ring row the read bus runs in the south 22 um of the row, level
+  with the macros' read pins, the write bus in the next 17 um, level with
+  their write pins, and the command registers at the top. A station
+  channel holds the read registers with the column's tap east of them, the
+  write registers above and the commands at the top; an 8 um channel holds
+  only its tap, in the south band on the macro's side. The prediction pins
+  of a row stand level with its write bus.
+- The row ends stand one above the other in the east strip, which holds no
+  macro, each about halfway between its row's last station and the first
+  drop station.
+- The first drop station stands under the ring beside the east macros,
+  the second about 90 um west of it, and the compound registers about 90
+  um further west, where the drop chain meets the source chain. The two
+  source stations rise from the source macros towards them.
+
+The project's bus-hop script measures every register-to-register route of
+these buses on the routed layout.
+
 Clock, power and test
 ---------------------
+
+The block is one flat level, so its timing is the flat timing of that
+level: sign-off times the whole netlist with its extracted parasitics, and
+no partition view stands between.
 
 One tree serves ``clk``. The trunk runs from the south pin into the
 distortion engine, with branches along each ring row. The SRAM clock pins
@@ -614,4 +646,15 @@ because no legal stimulus at the ports can tell them apart from the design:
 
 Line and branch coverage of the eleven runs is 100% (1,096 lines, 494
 branches), with no exclusion.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state of commit e4f1ebf, which the placement,
+clock-tree and routing runs 003 and 004 and the first whole sign-off were
+built from; ``rtl/`` has not changed since. The reports of those runs
+called for no further RTL change: the long bus hops are mended in the
+floorplan, and timing closes in layout. From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit, and CI runs line and branch coverage with the bench.
 
