@@ -55,6 +55,33 @@ fix of every run that decided something.
      - 27% of the die over 115%
      - 0
      - see record
+   * - 005
+     - d01dca4
+     - GDS, whole sign-off
+     - met (sign-off, 36 of 36 slack items)
+     - 0 (sign-off)
+     - met (sign-off, every mode and corner)
+     - 27% of the die over 115%, up to 123%
+     - 0 (DRC passes on the windows drawn)
+     - 117,450 cells
+   * - 006
+     - b017484 with scratch floorplans A to D
+     - global route (stopped)
+     - -207 to -216 (global route, before repair)
+     - -32,976 (A)
+     - 
+     - 33 to 35% over 115%, up to 151%; 18 to 40 gcell edges short
+     - not run
+     - 
+   * - 007
+     - 9c34c94
+     - GDS; slack, electrical, grid, routing checks
+     - +2.7 (sign-off, func SS)
+     - 0 (sign-off)
+     - +1.3 (sign-off)
+     - as run 005
+     - 0
+     - 117,452 cells
 
 Records
 -------
@@ -66,3 +93,9 @@ Records
 - ``003-first-route-signoff.rst``: the first routed layout and the first
   whole sign-off, with its failures and their causes.
 - ``004-routed-final.rst``: the layout with no router violations.
+- ``005-whole-signoff.rst``: the first whole sign-off on a routed layout
+  with its GDS, and its misses (IR drop, a bare port).
+- ``006-held-slices.rst``: four floorplans that held the bus registers in
+  bit slices to shorten the hops, and why none of them routed.
+- ``007-port-buffers.rst``: the layout that the committed flow builds, with
+  every input port buffered; the picture in the README.
