@@ -82,6 +82,15 @@ fix of every run that decided something.
      - as run 005
      - 0
      - 117,452 cells
+   * - 008
+     - 542a634 with a scratch grid
+     - placement (stopped)
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
 
 Records
 -------
@@ -99,3 +108,5 @@ Records
   bit slices to shorten the hops, and why none of them routed.
 - ``007-port-buffers.rst``: the layout that the committed flow builds, with
   every input port buffered; the picture in the README.
+- ``008-grid-trial.rst``: more M9 pairs against the IR drop of run 005, and
+  why the drop is local to the strongest clock drivers.
