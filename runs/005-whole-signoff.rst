@@ -97,6 +97,10 @@ Misses and their causes:
   a macro, so the grid is to gain pairs there.
 - Bus hops (project check): see run 006.
 
-The routing, clocks, sdc, constrained, exceptions, levels, goals, faults
-and record checks had not finished when this record was written; their
-lines are added below as they come.
+The run was stopped at about 8,000 s, before the verdicts of the routing,
+clocks, sdc, constrained, exceptions, levels, goals, faults and record
+checks, to give the machine to the whole sign-off of the run-007 layout,
+which differs from this one only from the global routes on. By then the
+routing check had drawn 41 to 69 markers in each of its first strips
+(end-of-line keep-out, minimum width and spacing on M2 to M6) and was
+redrawing them on other strip widths.
