@@ -36,21 +36,46 @@ This is the layout that the committed flow builds and that CI rebuilds.
      - 117,450
      - 117,452 (117,649 standard cells with taps, 12.2% SLVT)
 
-The sign-off command on this layout (``build/snapA``), each group in its
-own folder::
+The sign-off command on this layout (``build/snapA``). A first run of the
+slack and electrical checks alone (``--only slack,electrical -j 2``) gave::
 
-    signoff run signoff/quailfinch_md.toml -D layout=build/snapA --only slack,electrical -j 2
     PASS  slack        36 of 36 items passed
     figures: period_ns=0.645 setup_slack_ns=0.002672 hold_slack_ns=0.001266
     FAIL  electrical   13 of 14 items passed
             fail pending/port_buffers: nothing fails under the pending row ...: remove the row
 
-    signoff run signoff/quailfinch_md.toml -D layout=build/snapA --only macros,grid,routing -j 2
-    PASS  grid         7 of 7 items passed
+so the bare port is mended and its row was removed. Then the whole
+sign-off (``signoff run signoff/quailfinch_md.toml -D layout=build/snapA -j 4
+--record``), whose lines up to the landing were::
 
-The electrical failure is the row for the bare port, which this run no
-longer needed; the row was removed. The routing and macros lines are added
-below when they finish.
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  rtl          7 of 7 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  power        4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  drc          3 of 3 items passed     (240 of the die's 1200 windows)
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+
+The ir, routing, macros, clocks, sdc, constrained, exceptions, levels,
+goals, faults and record checks had not given their verdicts when this
+record was landed, after about 9,500 s; the run was still going. The IR drop
+of run 005, on the same grid and placement, stands in ``signoff/pending``,
+and so does the routing check, whose strips drew markers in run 005.
+``runs/signoff.csv`` is not written until the run ends.
 
 The project's checks on this layout (``make check-floorplan check-bus-hops
 check-slvt check-scan check-reset-x``, each judged against
@@ -73,6 +98,3 @@ Every fault input was caught, the two new ones of the listed-miss judge
 included. ``make equiv-final`` proved the routed netlist EQUIVALENT to the
 RTL with ``scan_en`` at 0 (41 s).
 
-Not run on this layout: the rest of the whole sign-off (DRC, LVS, IR drop,
-clocks and the later checks). Run 005 ran them on a layout that differs from
-this one from the global routes on.

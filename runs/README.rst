@@ -75,7 +75,7 @@ fix of every run that decided something.
      - 
    * - 007
      - 9c34c94
-     - GDS; slack, electrical, grid, routing checks
+     - GDS, whole sign-off (see record)
      - +2.7 (sign-off, func SS)
      - 0 (sign-off)
      - +1.3 (sign-off)
@@ -90,6 +90,15 @@ fix of every run that decided something.
      - 
      - 
      - not run
+     - 
+   * - 009
+     - 23d1473 with a scratch grid
+     - detailed routing (supply cut off)
+     - +0.1 (flow's extraction)
+     - 0
+     - +0.1 (flow's extraction)
+     - 27% over 115%, up to 136%
+     - 0
      - 
 
 Records
@@ -110,3 +119,5 @@ Records
   every input port buffered; the picture in the README.
 - ``008-grid-trial.rst``: more M9 pairs against the IR drop of run 005, and
   why the drop is local to the strongest clock drivers.
+- ``009-channel-stacks-trial.rst``: fewer supply stacks in the ring rows,
+  which cut the supply and barely shortened the hops.
