@@ -488,8 +488,8 @@ gives the figures of the first synthesis.
   pins sit at mid-height.
 - Over a row only M6 runs east to west, 46.8 / 0.064 = 731 tracks, and the
   buses need about 540 (256 write data, 256 read data and the commands). The
-  grid's via stacks onto the macros' M4 rails therefore land on every other
-  rail pair at most.
+  grid's via stacks onto the macros' M4 rails therefore land on every fourth
+  rail pair only.
 - The register port pins sit on the south edge under the register file, and
   ``clk`` at the middle of the south edge.
 
@@ -500,26 +500,28 @@ Held placement
 ~~~~~~~~~~~~~~
 
 The 160 um hop limit leaves about 28 um over the 132 um between stations,
-so a bus register cannot stand just anywhere in its channel: with each
-station's 256 registers spread over its channel, the routed hops of run 004
-reached 230 um. The floorplan therefore holds the bus registers in bit
-slices, eight to a box, so that bit ``i`` has the same place in every box
-along its bus and a hop is about the distance between two boxes.
+so a bus register cannot stand just anywhere. The floorplan holds each
+station's command and read-data registers in a box in its channel, and
+those of the row end in a box east of column 9. The AND-OR tap of each
+column shares the station's box in channels 3, 6 and 9. A box keeps every
+other cell out and leaves the west side of its channel to the write-bus
+repeaters and the column decode.
 
-- In a ring row the read bus runs in the south 22 um of the row, level
-  with the macros' read pins, the write bus in the next 17 um, level with
-  their write pins, and the command registers at the top. A station
-  channel holds the read registers with the column's tap east of them, the
-  write registers above and the commands at the top; an 8 um channel holds
-  only its tap, in the south band on the macro's side. The prediction pins
-  of a row stand level with its write bus.
 - The row ends stand one above the other in the east strip, which holds no
-  macro, each about halfway between its row's last station and the first
-  drop station.
-- The first drop station stands under the ring beside the east macros,
-  the second about 90 um west of it, and the compound registers about 90
-  um further west, where the drop chain meets the source chain. The two
-  source stations rise from the source macros towards them.
+  macro.
+- The first drop station stands under the ring at its east end, west of
+  the east macros, and the second in the upper south band 80 um further
+  west.
+- The two credit stations stand at about one and two thirds of the way
+  from egress to the scheduler.
+
+Within a box the registers spread over the whole channel, so the routed
+hops between ring stations still reach 300 um (run 007), and the bus-hop
+target is missed. Holding the registers in bit slices, so that bit ``i``
+has the same place in every box along its bus, brought the longest placed
+hop to 154 to 176 um in four floorplans, but none of them routed, because
+channel 6 of the ring is the tightest place of the die (run 006). That
+floorplan was not kept.
 
 The project's bus-hop script measures every register-to-register route of
 these buses on the routed layout.
