@@ -1,5 +1,6 @@
 import argparse
 import heapq
+import itertools
 import re
 from collections import deque
 
@@ -72,15 +73,15 @@ class Hops:
         graph = self.routes.get(net)
         if graph is None:
             graph = route_graph(self.design.layout.nets[net].wires)
+            if graph:
+                join_pins(graph, {pin: self.design.pin_box(*pin) for pin in self.design.layout.nets[net].connections})
             self.routes[net] = graph
         if not graph:
             return None
-        begin = nearest(graph, self.design.pin_point(*start))
-        finish = nearest(graph, self.design.pin_point(*end))
-        length = shortest(graph, begin[0], finish[0])
+        length = shortest(graph, start, end)
         if length is None:
             raise CheckError(f"the wires of net {plain(net)} do not join its pins")
-        return begin[1] + finish[1] + length
+        return length
 
     def path_length(self, load, load_pin, net, previous):
         total = 0.0
@@ -144,16 +145,38 @@ def route_graph(wires):
     return graph
 
 
+PIN_MARGIN_UM = 0.01
+
+
+def join_pins(graph, boxes):
+    # each pin is a node of its own, joined to every wire point on its shape, because the router may reach one pin
+    # from two sides and leave the pin's own metal to join the branches; a pin that no point lies on is joined to the
+    # nearest point by the distance to its middle
+    wire_points = list(graph)
+    for pin, (x0, y0, x1, y1) in boxes.items():
+        inside = [point for point in wire_points if x0 - PIN_MARGIN_UM <= point[0] <= x1 + PIN_MARGIN_UM
+                  and y0 - PIN_MARGIN_UM <= point[1] <= y1 + PIN_MARGIN_UM]
+        if inside:
+            links = [(point, 0.0) for point in inside]
+        else:
+            links = [nearest({point: None for point in wire_points}, ((x0 + x1) / 2, (y0 + y1) / 2))]
+        graph[pin] = list(links)
+        for point, length in links:
+            graph[point].append((pin, length))
+
+
 def nearest(graph, place):
     return min(((point, abs(point[0] - place[0]) + abs(point[1] - place[1])) for point in graph),
                key=lambda item: item[1])
 
 
 def shortest(graph, begin, finish):
+    # pin nodes and wire points don't compare, so ties in the queue go by the order of pushing
     distances = {begin: 0.0}
-    queue = [(0.0, begin)]
+    order = itertools.count()
+    queue = [(0.0, next(order), begin)]
     while queue:
-        distance, point = heapq.heappop(queue)
+        distance, _, point = heapq.heappop(queue)
         if point == finish:
             return distance
         if distance > distances[point]:
@@ -161,7 +184,7 @@ def shortest(graph, begin, finish):
         for following, length in graph[point]:
             if distance + length < distances.get(following, float("inf")):
                 distances[following] = distance + length
-                heapq.heappush(queue, (distance + length, following))
+                heapq.heappush(queue, (distance + length, next(order), following))
     return None
 
 

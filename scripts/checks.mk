@@ -36,7 +36,8 @@ endef
 
 .PHONY: checks check-floorplan check-scan check-bus-hops check-slvt check-reset-x
 .PHONY: check-faults check-fault-floorplan check-fault-scan-chains check-fault-scan-shift
-.PHONY: check-fault-bus-hops check-fault-slvt check-fault-reset-x check-fault-listed-unlisted check-fault-listed-stale
+.PHONY: check-fault-bus-hops check-fault-bus-hops-open check-fault-slvt check-fault-reset-x
+.PHONY: check-fault-listed-unlisted check-fault-listed-stale check-fault-listed-unrun
 
 checks: check-floorplan check-scan check-bus-hops check-slvt check-reset-x
 
@@ -61,7 +62,8 @@ check-reset-x:
 
 # fault inputs
 check-faults: check-fault-floorplan check-fault-scan-chains check-fault-scan-shift check-fault-bus-hops \
-  check-fault-slvt check-fault-reset-x check-fault-listed-unlisted check-fault-listed-stale
+  check-fault-bus-hops-open check-fault-slvt check-fault-reset-x check-fault-listed-unlisted \
+  check-fault-listed-stale check-fault-listed-unrun
 
 check-fault-floorplan:
 	$(call expect_fault,floorplan,scripts/check_floorplan.py --def $(CHECK_CASES)/floorplan_rotated_macro.def \
@@ -82,6 +84,10 @@ check-fault-bus-hops:
 	$(call expect_fault,bus_hops,scripts/check_bus_hops.py --def $(CHECK_CASES)/bus_hop_long.def \
 	  --platform $(CHECK_PLATFORM),CHECK bus_hops FAIL 1 hops over 160 um)
 
+check-fault-bus-hops-open:
+	$(call expect_fault,bus_hops_open,scripts/check_bus_hops.py --def $(CHECK_CASES)/bus_hop_open.def \
+	  --platform $(CHECK_PLATFORM),CHECK bus_hops FAIL could not run: the wires of net hop_open do not join its pins)
+
 check-fault-slvt:
 	$(call expect_fault,slvt,scripts/check_slvt.py --netlist $(CHECK_CASES)/slvt_heavy.v \
 	  --platform $(CHECK_PLATFORM),CHECK slvt_share FAIL 33.33% of 9 standard cells)
@@ -99,3 +105,7 @@ check-fault-listed-unlisted:
 check-fault-listed-stale:
 	$(call expect_fault,listed_stale,scripts/listed_misses.py --log $(CHECK_CASES)/listed_pass.log --status 0 \
 	  --pending $(CHECK_CASES)/listed_pending,JUDGE FAIL bus_hops passes and signoff/pending still lists it)
+
+check-fault-listed-unrun:
+	$(call expect_fault,listed_unrun,scripts/listed_misses.py --log $(CHECK_CASES)/listed_unrun.log --status 1 \
+	  --pending $(CHECK_CASES)/listed_pending,JUDGE FAIL bus_hops could not run)

@@ -481,27 +481,30 @@ class Design:
             width, height = height, width
         return (component.x, component.y, round(component.x + width, 6), round(component.y + height, 6))
 
-    def pin_point(self, instance, pin):
+    def pin_box(self, instance, pin):
         if instance == "PIN":
             shapes = self.layout.pins[pin].shapes
             if not shapes:
                 raise CheckError(f"port {pin} is not placed")
             xs = [x for shape in shapes for x in (shape[1], shape[3])]
             ys = [y for shape in shapes for y in (shape[2], shape[4])]
-            return ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+            return (min(xs), min(ys), max(xs), max(ys))
         component = self.layout.components[instance]
         macro = self.lef.macros[component.master]
         rects = macro.pins[pin].rects
         if not rects:
-            x0, y0, x1, y1 = self.box(instance)
-            return ((x0 + x1) / 2, (y0 + y1) / 2)
+            return self.box(instance)
         points = []
         for _, x1, y1, x2, y2 in rects:
             points.append(place_point(component.orient, x1, y1, macro.width, macro.height))
             points.append(place_point(component.orient, x2, y2, macro.width, macro.height))
         xs = [x for x, _ in points]
         ys = [y for _, y in points]
-        return (component.x + (min(xs) + max(xs)) / 2, component.y + (min(ys) + max(ys)) / 2)
+        return (component.x + min(xs), component.y + min(ys), component.x + max(xs), component.y + max(ys))
+
+    def pin_point(self, instance, pin):
+        x0, y0, x1, y1 = self.pin_box(instance, pin)
+        return ((x0 + x1) / 2, (y0 + y1) / 2)
 
 
 # cell kinds of the asap7 library

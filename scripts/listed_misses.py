@@ -1,7 +1,8 @@
 """Judge a project check's log against the listed misses of signoff/pending.
 
 A check that fails passes here only where signoff/pending has a row for it, and a listed check that passes fails
-here, so that its row is removed. A log with no verdict line, or a failing exit without a FAIL line, fails.
+here, so that its row is removed. A log with no verdict line, or a failing exit without a FAIL line, fails, and so
+does a check that could not run, which no row excuses.
 """
 import argparse
 import re
@@ -36,15 +37,17 @@ def main():
         for line in log:
             match = VERDICT.match(line.rstrip("\n"))
             if match:
-                verdicts.append((match.group(1), match.group(2)))
+                verdicts.append((match.group(1), match.group(2), match.group(3)))
     problems = []
     if not verdicts:
         problems.append("the log holds no verdict")
-    failed = [name for name, verdict in verdicts if verdict == "FAIL"]
+    failed = [name for name, verdict, _ in verdicts if verdict == "FAIL"]
     if arguments.status != 0 and not failed:
         problems.append(f"exit {arguments.status} without a failing verdict")
-    for name, verdict in verdicts:
-        if verdict == "FAIL" and name in listed:
+    for name, verdict, detail in verdicts:
+        if verdict == "FAIL" and detail.strip().startswith("could not run"):
+            problems.append(f"{name} could not run")
+        elif verdict == "FAIL" and name in listed:
             print(f"LISTED {name}: a miss that signoff/pending lists: {listed[name]}")
         elif verdict == "FAIL":
             problems.append(f"{name} fails and signoff/pending does not list it")
