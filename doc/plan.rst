@@ -548,7 +548,15 @@ reset.
 The grid is a mesh on M8 and M9, with the cell rails on M1 and M2 and via
 stacks onto the macros' M4 rails. The macros are taken at 2.5 mW for each
 64x256 or 256x128 and 1 mW for each smaller one, 90.5 mW in all, and the
-static drop must stay within 3% on each rail.
+static drop must stay within 3% on each rail. A cell rail is 0.018 um wide
+and runs from one M9 strap to the next, so the drop grows with the square
+of the distance between straps, and a row piece that reaches a strap at one
+end only sees four times the drop of one fed at both. Every row piece
+therefore has a VDD and VSS pair of M9 straps near each end, pairs stand at
+most 16 um apart over the rows, and one pair crosses the middle of each
+macro. A 64x256 macro draws about 10 mA (6.8 mW in the power check of run
+007) through the stacks on its kept rails, so those stacks have six
+columns of cuts.
 
 There are 16 scan chains, 15 on ``clk`` and one on ``reg_clk``. No chain
 mixes clocks or ends on a synchronizer's first stage. The scan outputs are

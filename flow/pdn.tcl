@@ -22,26 +22,85 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {8 * 0.27 - 
   -offset [expr {0.135 - $m8_width / 2}] -starts_with POWER
 
 # M9 straps
-# The rows in a channel between two macros reach no other rail, so every channel gets a VDD and VSS pair of its
-# own, 4 um west of the macro on its east side. A second pair crosses the middle of each macro for its rails. Pairs
-# closer than 6 um are merged, and the uniform pitch that results is about 20 um.
+# A row whose rails reach a strap at one end only hangs from it, and the cells at its far end saw the worst drop of
+# the die. So every row segment gets a VDD and VSS pair with both straps over its rails near each end, or one in
+# its middle where it is a narrow channel, and further pairs wherever two stand more than 16 um apart over it. A
+# pair also crosses the middle of each macro for its rails.
 set core_left [ord::dbu_to_microns [$core_box xMin]]
 set pair_width 1.2
 set pair_gap 1.2
-set centres {}
-foreach inst [[ord::get_db_block] getInsts] {
+set pair_half [expr {$pair_width + $pair_gap / 2}]
+set pair_spacing 4.2
+set pair_reach 16.0
+
+set segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set segment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+  if {$segment ni $segments} { lappend segments $segment }
+}
+
+set ends {}
+foreach segment $segments {
+  lassign $segment x0 x1
+  set first [expr {$x0 + $pair_half + 0.4}]
+  set last [expr {$x1 - $pair_half - 0.4}]
+  if {$last - $first < $pair_spacing} {
+    lappend ends [expr {($x0 + $x1) / 2}]
+  } else {
+    lappend ends $first $last
+  }
+}
+set crossings {}
+foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  lappend centres [expr {[ord::dbu_to_microns [$box xMin]] - 4.0}]
-  lappend centres [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set x0 [ord::dbu_to_microns [$box xMin]]
+  set width [ord::dbu_to_microns [$box getDX]]
+  lappend crossings [expr {$x0 + $width / 2}]
 }
+
+proc pair_fits {centre pairs spacing} {
+  foreach pair $pairs {
+    if {abs($pair - $centre) < $spacing} { return 0 }
+  }
+  return 1
+}
+
+# The row ends go first, so that a macro's pair never displaces one.
 set pairs {}
-foreach centre [lsort -real $centres] {
-  if {[llength $pairs] && $centre - [lindex $pairs end] < 6.0} continue
-  lappend pairs $centre
+foreach centre [concat [lsort -real $ends] [lsort -real $crossings]] {
+  if {[pair_fits $centre $pairs $pair_spacing]} { lappend pairs $centre }
 }
+foreach segment $segments {
+  lassign $segment x0 x1
+  set inside [list $x0]
+  foreach pair [lsort -real $pairs] {
+    if {$pair > $x0 && $pair < $x1} { lappend inside $pair }
+  }
+  lappend inside $x1
+  for {set index 1} {$index < [llength $inside]} {incr index} {
+    set left [lindex $inside [expr {$index - 1}]]
+    set right [lindex $inside $index]
+    set count [expr {int(ceil(($right - $left) / $pair_reach)) - 1}]
+    for {set step 1} {$step <= $count} {incr step} {
+      set centre [expr {$left + $step * ($right - $left) / ($count + 1)}]
+      if {[pair_fits $centre $pairs $pair_spacing]} { lappend pairs $centre }
+    }
+  }
+}
+set pairs [lsort -real $pairs]
+foreach segment $segments {
+  lassign $segment x0 x1
+  set covered 0
+  foreach pair $pairs {
+    if {$pair - $pair_half >= $x0 && $pair + $pair_half <= $x1} { set covered 1 }
+  }
+  if {!$covered} { puts "pdn: no pair lies wholly over the rows from $x0 to $x1 um" }
+}
+
 foreach centre $pairs {
-  set offset [expr {$centre - $core_left - $pair_width - $pair_gap / 2}]
+  set offset [expr {$centre - $core_left - $pair_half}]
   add_pdn_stripe -grid core -layer M9 -width $pair_width -spacing $pair_gap -pitch 1000 -offset $offset \
     -number_of_straps 1 -starts_with POWER
 }
@@ -52,10 +111,11 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros
-# The M9 straps drop onto the macros' M4 rails.
+# The M9 straps drop onto the macros' M4 rails. Each macro draws several milliamperes through the few stacks on its
+# rails, so a stack takes six columns of cuts, which the straps' width allows.
 define_pdn_grid -name macros -macro -cells {fakeram7_64x256 fakeram_256x128 fakeram7_128x64 fakeram7_256x32} \
   -grid_over_pg_pins -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 6 -cut_pitch 0.114
 
 pdngen
 
