@@ -1,0 +1,19 @@
+# detailed routing and its repair, in the layout tool's own commands
+
+# routes, then mends the markers left, once more if any stay
+proc route_clean {report} {
+  detailed_route -output_drc $report -verbose 1
+  set left [finish_route]
+  if {$left > 0} {
+    detailed_route -output_drc $report -verbose 1
+    set left [finish_route]
+  }
+  return $left
+}
+
+# repair rounds on extracted wires, the changed nets routed again and each round that loses taken back
+proc repair_on_extracted_wires {rules report} {
+  repair_routed_timing -rounds 3 -extract_args [list -ext_model_file $rules] \
+    -design_args -case_ports -route_args [list -output_drc $report]
+  return [finish_route]
+}
