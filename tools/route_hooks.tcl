@@ -11,9 +11,10 @@ proc route_clean {report} {
   return $left
 }
 
-# repair rounds on extracted wires, the changed nets routed again and each round that loses taken back
-proc repair_on_extracted_wires {rules report} {
-  repair_routed_timing -rounds 3 -extract_args [list -ext_model_file $rules] \
-    -design_args -case_ports -route_args [list -output_drc $report]
+# repair rounds on extracted wires, the changed nets routed again and each round that loses taken back; rounds
+# go on for small gains and for a few cells
+proc repair_on_extracted_wires {rules report setup_margin} {
+  repair_routed_timing -rounds 3 -more_rounds -all_gains -setup_margin $setup_margin \
+    -extract_args [list -ext_model_file $rules] -design_args -case_ports -route_args [list -output_drc $report]
   return [finish_route]
 }
