@@ -86,11 +86,12 @@ $(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.stamp
 	$(call run_stage,global route,$(FLOW_DIR)/groute.log,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/groute.tcl)
 
 # detailed route
-$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/groute.odb $(CONSTRAINTS) $(LAYOUT_SETUP) flow/route.tcl FORCE
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/groute.odb $(CONSTRAINTS) $(LAYOUT_SETUP) flow/route.tcl tools/route_hooks.tcl FORCE
 	$(stamp)
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
-	$(call run_stage,detailed route,$(FLOW_DIR)/route.log,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/route.tcl)
+	$(call run_stage,detailed route,$(FLOW_DIR)/route.log,FLOW_BUILD=$(FLOW_DIR) \
+	  FLOW_ROUTE_HOOKS=tools/route_hooks.tcl $(LAYOUT) flow/route.tcl)
 
 # fill, supplies, the final database, DEF, netlist and parasitics
 $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/route.odb $(CONSTRAINTS) $(LAYOUT_SETUP) flow/finish.tcl FORCE

@@ -10,13 +10,20 @@ set eco $::env(FLOW_ECO)
 set block [ord::get_db_block]
 
 # sign-off's parasitics
-# Sign-off names its corners SS and FF. Nets that the rounds change fall back to estimates from their routes.
-foreach corner $corners {
-  set spef $::env(FLOW_PARASITICS)/[dict get {slow SS fast FF} $corner].spef
-  foreach mode {func shift} {
-    read_spef -corner ${mode}_$corner $spef
+# Sign-off names its corners SS and FF. Nets that the rounds change fall back to estimates from their routes. The
+# constraints are read again on them, so that the port budgets count from the extracted tree's mean arrival, and
+# the parasitics once more after that, for the loads that the constraints set.
+proc read_signoff_parasitics {} {
+  foreach corner $::corners {
+    set spef $::env(FLOW_PARASITICS)/[dict get {slow SS fast FF} $corner].spef
+    foreach mode {func shift} {
+      read_spef -corner ${mode}_$corner $spef
+    }
   }
 }
+read_signoff_parasitics
+read_constraints_again
+read_signoff_parasitics
 foreach scene {func_slow func_fast shift_slow shift_fast} {
   puts [format "before %s: setup %.1f ps (total %.1f ps), hold %.1f ps (total %.1f ps)" $scene \
     [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \

@@ -31,6 +31,8 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $build/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
+read_constraints_again
+read_spef $build/final.spef
 foreach scene {func_slow func_fast shift_slow shift_fast} {
   puts [format "timing %s: setup %.1f ps (total %.1f ps), hold %.1f ps (total %.1f ps)" $scene \
     [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
