@@ -93,7 +93,9 @@ run record in ``runs/``.
      - high
      - Stations in channels 3, 6 and 9 and at the row end, three macros a
        hop (about 132 um). The latency table grew by one cycle to 22.
-     - bus-hop check on the placed and routed layout
+     - bus-hop check on the placed and routed layout: still missed in runs
+       007 and 010 (4,600 routed hops over 160 um), and listed as such;
+       run 006 for the bit-slice trials
    * - R9
      - An 8 um channel could not hold a station: about 285 um2 of flops,
        AND-OR cells and drivers in 374 um2, in a channel that must also
@@ -101,14 +103,16 @@ run record in ``runs/``.
      - high
      - The station channels are 16 um wide. A row is 436.5 um long, within
        the core.
-     - placement density and congestion map of the first placed run
+     - placement density and congestion map of the first placed run (run
+       002), and global route of every later run
    * - R10
      - Over a ring row only M6 runs east to west, 731 tracks, and the buses
        need about 540. Via stacks onto every M4 rail of the macros would
        remove 122 tracks.
      - medium
-     - The grid's via stacks land on every other rail pair at most.
-     - global-route congestion map over the rows
+     - The grid's via stacks land on every fourth rail pair only.
+     - global-route congestion map over the rows, runs 005 to 010 (run 009
+       for fewer stacks in the channels)
    * - R11
      - The SRAM clock lead was set at the slow corner. 60 ps there shrinks
        to about 33 ps at FF, against the macros' 50 ps hold (55 ps derated)
@@ -117,7 +121,8 @@ run record in ``runs/``.
      - The lead is at least 45 ps at FF (about 80 ps at SS), and the flops
        that drive macro inputs are RVT.
      - hold at FF at the macro inputs, and the hold-buffer count, in the
-       first clock-tree run
+       clock-tree runs 005 and 010 (56 to 77 buffers at macro inputs after
+       the tree) and the sign-off of runs 007 and 010
    * - S1
      - The left neighbor was made unavailable only outside the frame. VP9
        also makes it unavailable at a tile's first column, and an 8K frame

@@ -100,6 +100,24 @@ fix of every run that decided something.
      - 27% over 115%, up to 136%
      - 0
      - 
+   * - 010
+     - bbdf7df
+     - GDS, whole sign-off (see record)
+     - -9.8 (sign-off, func SS)
+     - -107.8 (sign-off)
+     - +1.35 (sign-off)
+     - 27.0% over 100%, up to 130%
+     - 0
+     - 123,114 cells
+   * - 011
+     - ab2cfeb
+     - GDS, sign-off slack running at the landing
+     - +5.6 (flow's extraction)
+     - 0
+     - +1.2 (flow's extraction)
+     - as run 010
+     - 0
+     - 122,977 cells
 
 Records
 -------
@@ -121,3 +139,9 @@ Records
   why the drop is local to the strongest clock drivers.
 - ``009-channel-stacks-trial.rst``: fewer supply stacks in the ring rows,
   which cut the supply and barely shortened the hops.
+- ``010-row-end-straps.rst``: M9 pairs at every row end and wider macro
+  stacks against the IR drop, with the grid estimates and the whole
+  sign-off of the new layout as far as it went.
+- ``011-port-reference.rst``: the port budgets counted from the extracted
+  clock tree, and hold padding taken off input paths; the layout that the
+  committed flow builds and the picture in the README.
