@@ -53,11 +53,17 @@ at 8 threads.
      - not run
    * - and 137 hold buffers off, 15 ps kept on both edges (kept)
      - setup +5.6 ps, hold +1.2 ps
-     - running at the landing
+     - func: setup +8.7 ps at SS, hold +1.35 ps at FF (its timing
+       reports; no verdict at the landing)
 
 The kept layout has 122,977 standard cells (15.0% SLVT), 14,718 hold
 buffers, 324 of them driving a macro-input net, and no router marker. The
 project checks pass on it but for the listed bus hops (4,601 over 160 um,
 the longest 418.1 um), and ``make equiv-final`` proved its netlist equal
-to the RTL with ``scan_en`` at 0. Its grid is run 010's, so its drop is
+to the RTL with ``scan_en`` at 0. The sign-off slack and electrical check
+(``signoff run ... -D layout=build/snapD --only slack,electrical -j 2``)
+had written its func reports when this record was landed: the worst setup
+endpoint of ``func`` at SS holds by 8.7 ps and the worst hold endpoint at
+FF by 1.35 ps, read from the check's own timing tables. Its shift reports,
+the electrical items and its verdict had not come. Its grid is run 010's, so its drop is
 that of run 010 in all but the 137 buffers.

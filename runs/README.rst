@@ -111,10 +111,10 @@ fix of every run that decided something.
      - 123,114 cells
    * - 011
      - ab2cfeb
-     - GDS, sign-off slack running at the landing
-     - +5.6 (flow's extraction)
+     - GDS, sign-off slack check (func reports only)
+     - +8.7 (sign-off's func SS report)
      - 0
-     - +1.2 (flow's extraction)
+     - +1.35 (sign-off's func FF report)
      - as run 010
      - 0
      - 122,977 cells
