@@ -122,7 +122,7 @@ run record in ``runs/``.
        that drive macro inputs are RVT.
      - hold at FF at the macro inputs, and the hold-buffer count, in the
        clock-tree runs 005 and 010 (56 to 77 buffers at macro inputs after
-       the tree) and the sign-off of runs 007 and 010
+       the tree) and the sign-off of runs 007, 010 and 012
    * - S1
      - The left neighbor was made unavailable only outside the frame. VP9
        also makes it unavailable at a tile's first column, and an 8K frame

@@ -541,7 +541,11 @@ the fast corner (about 80 ps at the slow one). The macros' 50 ps input hold
 and not by thousands of hold buffers, and the read paths gain the same time.
 Write setup at the slow corner still leaves about 380 ps for a 130 um hop.
 The flops that drive macro inputs are RVT, whose clock-to-output is the
-longest. Clock gates are instantiated per pipeline group, enabled by the
+longest. The registers on port paths must arrive within 5% of the period
+(32.25 ps) of the mean register arrival at every corner, since the port
+budgets count from that mean. On run 011 the tree missed this at SS by
+5.9 ps, with 20 west control registers on early leaves (run 012); the tree
+stage is to delay those leaves once the tree is built. Clock gates are instantiated per pipeline group, enabled by the
 beat valid, with their test enable on ``scan_en``. Gated registers carry no
 reset.
 
@@ -556,7 +560,8 @@ therefore has a VDD and VSS pair of M9 straps near each end, pairs stand at
 most 16 um apart over the rows, and one pair crosses the middle of each
 macro. A 64x256 macro draws about 10 mA (6.8 mW in the power check of run
 007) through the stacks on its kept rails, so those stacks have six
-columns of cuts.
+columns of cuts. Sign-off read a static drop of 2.42% on VDD and 1.58% on
+VSS on run 011's layout (run 012).
 
 There are 16 scan chains, 15 on ``clk`` and one on ``reg_clk``. No chain
 mixes clocks or ends on a synchronizer's first stage. The scan outputs are

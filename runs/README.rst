@@ -118,6 +118,15 @@ fix of every run that decided something.
      - as run 010
      - 0
      - 122,977 cells
+   * - 012
+     - 65f9a2f, fresh clone (layout identical to run 011)
+     - GDS, whole sign-off (see record)
+     - +8.7 (sign-off, func SS)
+     - 0 (sign-off)
+     - +1.35 (sign-off, FF)
+     - as run 010
+     - 0
+     - 123,174 cells with 197 ties
 
 Records
 -------
@@ -145,3 +154,5 @@ Records
 - ``011-port-reference.rst``: the port budgets counted from the extracted
   clock tree, and hold padding taken off input paths; the layout that the
   committed flow builds and the picture in the README.
+- ``012-whole-signoff.rst``: run 011's layout rebuilt from a fresh clone,
+  and its whole sign-off: slack and IR met, port registers early at SS.

@@ -1,0 +1,124 @@
+Run 012: whole sign-off of run 011's layout, and its rebuild from a clean checkout
+==================================================================================
+
+What was run
+------------
+
+1. A fresh clone of commit 65f9a2f, whose ``build`` linked to an empty
+   folder, ran ``make gds images`` at the flow's pinned 8 threads. It took
+   31 minutes from synthesis to GDS. Its synthesized netlist, final DEF and
+   final netlist are byte for byte those of run 011 (``build/flow4``); its
+   GDS differs only in the dates of the library and structure headers
+   (checked record by record). ``make checks`` and ``scripts/sim16.sh`` then
+   ran in the same clone.
+2. The whole sign-off command on a copy of run 011's final DEF, GDS and
+   netlist, at 6 jobs, writing ``runs/signoff.csv``::
+
+       signoff run signoff/quailfinch_md.toml -D layout=build/snapE -j 6 --record --out build/signoff_run011
+
+3. Beside it, the same command on the same copy with ``--only
+   clocks,sdc,constrained,exceptions -j 2``, which gave those checks'
+   verdicts before the whole run reached them.
+
+Steps 1 and 2 together are what ``make signoff`` does (clean build to GDS,
+the whole command, the project's checks, the bench at 16 pixels); the
+target itself was not run as one command.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - sign-off setup, func
+     - +8.7 ps at SS, +99.4 ps at TT, +143.7 ps at FF
+   * - sign-off hold, func
+     - +1.35 ps at FF, +6.3 ps at TT, +14.1 ps at SS
+   * - sign-off setup and hold, shift
+     - setup +390.1 ps at SS; hold +1.35 ps at FF
+   * - static IR drop (ideal supplies at the M9 pins)
+     - VDD 2.42% (17.0 mV) at (313.6, 94.8) um, the clock-buffer channel
+       between ring columns 6 and 7; VSS 1.58% (11.1 mV) at (44.3, 116.1) um
+   * - power of the IR analysis
+     - 0.386 W
+   * - clock-pin slew at TT
+     - 34.8 ps at most (limit 60)
+   * - ``clk`` arrival at the registers, SS
+     - 384.3 to 463.1 ps, mean 422.8 ps
+   * - port registers' distance from the mean arrival of ``clk``
+     - 38.1 ps at SS (limit 32.25), 24.7 ps at TT, 18.0 ps at FF
+   * - project checks in the clean clone
+     - floorplan, scan chains and shift, SLVT (14.93% of 123,174 cells) and
+       four-state reset pass; bus hops fail as listed (4,601 over 160 um,
+       the longest 418.1 um)
+   * - bench at ``SATD_PIXELS`` = 16 in the clean clone
+     - latency 23 cycles, 1,024 cycles a superblock, three runs pass
+
+The IR estimate of run 010 (``tools/ir_estimate.tcl``, 2.95% and 1.91%)
+put the worst VDD cell at the same clock buffer; sign-off reads 0.82 times
+the estimate there. The cell count of the SLVT check takes in the 197 tie
+cells that the flow's own report (122,977) leaves out.
+
+Lines of the sign-off report, in the order they finished::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 128 s
+    PASS  design       14 of 14 items passed, 144 s
+    PASS  coverage     3 of 3 items passed, 146 s
+    PASS  bench        15 of 15 items passed, 168 s
+    PASS  structure    7 of 7 items passed, 170 s
+    PASS  equiv        6 of 6 items passed, 488 s
+    PASS  placement    4 of 4 items passed, 1076 s
+    PASS  gatesim      22 of 22 items passed, 1099 s
+    PASS  mutants      2 of 2 items passed, 1309 s
+    PASS  grid         7 of 7 items passed, 2076 s
+    PASS  rtl          7 of 7 items passed, 2202 s
+    PASS  lvs          7 of 7 items passed, 2326 s
+    PASS  crossings    6 of 6 items passed, 3802 s
+    PASS  drc          3 of 3 items passed, 4320 s
+    PASS  power        4 of 4 items passed, 5918 s
+    PASS  electrical   13 of 13 items passed, 7186 s
+    PASS  parasitics   3 of 3 items passed, 7197 s
+    PASS  macros       19 of 19 items passed, 7203 s
+    PASS  slack        36 of 36 items passed, 7210 s
+    PASS  corners      11 of 11 items passed, 7212 s
+    PASS  ir           2 of 2 items passed, 11749 s
+
+and of the run of step 3::
+
+    PASS  exceptions   3 of 3 items passed, 13071 s
+    FAIL  clocks       15 of 16 items passed, 13073 s
+            fail port_skew/func/SS/clk: 0.038141 ns (at most 0.03225),
+            u_ingress.sb_hdr_valid$_SDFF_PP0_/CLK at 0.3847, mean 0.4228;
+            20 of 947 port registers over
+    PASS  constrained  19 of 19 items passed, 13073 s
+    PASS  sdc          21 of 21 items passed, 13075 s
+
+The notes of the whole run are those of run 010: DRC on the 240 windows
+drawn, LVS by tracing metal to the cells' pins, macro timing from typical
+views only, the four mutant survivors argued in ``doc/plan.rst``. The rtl
+check's note differs: 3,500 of its 75,017 compare points rested on random
+cycles, against 310 in run 010. The routing, levels, goals, faults and
+record checks of the whole run had not given their verdicts when this
+record was landed.
+
+Miss: port registers early at SS
+--------------------------------
+
+The clocks check wants every register on a port path within 5% of the
+period (32.25 ps) of the mean arrival at each corner. At SS, 20 of the 947
+are further. They are the control registers of ``u_ingress`` and
+``u_source_buffer`` near the west edge (``sb_hdr_valid``, ``pred_ready``,
+``src_count``, the source-buffer delay addresses), at 384.3 to 386.3 ps,
+on leaf buffers of few sinks that the tree builder placed close to the
+root: ``clkbuf_leaf_49_clk`` drives seven. The flow balances the tree for
+skew over all registers (78.8 ps at SS) and has no bound for the port
+registers. TT and FF pass, since the spread scales with the corner.
+
+The fix is for the clock-tree stage: after the tree is built and before
+timing repair, delay the leaves whose port registers arrive more than the
+bound early at SS, and judge the tree by the same window. It changes the
+tree, so it is a new flow run with its own sign-off; the miss stands in
+``signoff/pending`` until then.
