@@ -109,13 +109,24 @@ Miss: port registers early at SS
 
 The clocks check wants every register on a port path within 5% of the
 period (32.25 ps) of the mean arrival at each corner. At SS, 20 of the 947
-are further. They are the control registers of ``u_ingress`` and
-``u_source_buffer`` near the west edge (``sb_hdr_valid``, ``pred_ready``,
-``src_count``, the source-buffer delay addresses), at 384.3 to 386.3 ps,
-on leaf buffers of few sinks that the tree builder placed close to the
-root: ``clkbuf_leaf_49_clk`` drives seven. The flow balances the tree for
-skew over all registers (78.8 ps at SS) and has no bound for the port
-registers. TT and FF pass, since the spread scales with the corner.
+are further. They are control registers of ``u_ingress`` near the west
+edge (``sb_hdr_valid``, ``pred_ready``, the read pointers), about 385 ps
+against the mean of 422.8 ps, on leaf buffers of few sinks
+(``clkbuf_leaf_49_clk`` drives seven). The flow balances the tree for skew
+over all registers (78.8 ps at SS by sign-off) and has no bound for the
+port registers. TT and FF pass, where the whole spread is smaller (24.7
+and 18.0 ps for the port registers).
+
+A scratch session of the layout tool on run 011's final database and its
+own extraction, with the port registers taken as the registers that an
+input port reaches or that reach an output port (the clock, reset,
+register-port and scan ports aside), found the same count of 947 registers and
+20 beyond the bound at SS, the worst ``sb_hdr_valid`` 36.9 ps early
+(sign-off 38.1). They all sit in ``u_ingress`` (the superblock header,
+the read pointers, ``pred_ready``, ``src_ready``, ``framing_error``); the
+next port register is 23.8 ps early, and the latest 15.8 ps late. At FF
+the same registers are 16.1 ps early at most. The flow can therefore judge
+the window itself before sign-off.
 
 The fix is for the clock-tree stage: after the tree is built and before
 timing repair, delay the leaves whose port registers arrive more than the
