@@ -544,8 +544,9 @@ The flops that drive macro inputs are RVT, whose clock-to-output is the
 longest. The registers on port paths must arrive within 5% of the period
 (32.25 ps) of the mean register arrival at every corner, since the port
 budgets count from that mean. On run 011 the tree missed this at SS by
-5.9 ps, with 20 west control registers on early leaves (run 012); the tree
-stage is to delay those leaves once the tree is built. Clock gates are instantiated per pipeline group, enabled by the
+5.9 ps, with 20 west control registers on early leaves (run 012). On the
+placement's estimates they lie inside the window, so the route stage, which
+extracts the routed wires, is to delay those leaves. Clock gates are instantiated per pipeline group, enabled by the
 beat valid, with their test enable on ``scan_en``. Gated registers carry no
 reset.
 

@@ -128,8 +128,18 @@ next port register is 23.8 ps early, and the latest 15.8 ps late. At FF
 the same registers are 16.1 ps early at most. The flow can therefore judge
 the window itself before sign-off.
 
-The fix is for the clock-tree stage: after the tree is built and before
-timing repair, delay the leaves whose port registers arrive more than the
-bound early at SS, and judge the tree by the same window. It changes the
-tree, so it is a new flow run with its own sign-off; the miss stands in
+A trial in a scratch folder put the same measure into the clock-tree
+stage, right after the tree, with a delay cell for each leaf whose port
+registers came more than 18 ps early at SS. On the placement's wire
+estimates the port registers lay within -8.1 to +27.9 ps of the mean there
+(mean 447.1 ps), so it inserted nothing, and the trial was stopped at
+global route. The ingress registers drift 30 ps against the mean only
+later, through the repairs and the routed clock wires, so the window
+cannot be judged at the tree stage.
+
+The fix is for the detailed-route stage, which already extracts the
+routed layout before its repair: measure the port registers there, delay
+the leaves of those outside the window, and route those clock nets again,
+as it does for the hold buffers that it removes. It changes the layout, so
+it is a new flow run with its own sign-off; the miss stands in
 ``signoff/pending`` until then.
