@@ -133,13 +133,42 @@ stage, right after the tree, with a delay cell for each leaf whose port
 registers came more than 18 ps early at SS. On the placement's wire
 estimates the port registers lay within -8.1 to +27.9 ps of the mean there
 (mean 447.1 ps), so it inserted nothing, and the trial was stopped at
-global route. The ingress registers drift 30 ps against the mean only
-later, through the repairs and the routed clock wires, so the window
+global route. The ingress registers fall 30 ps behind the mean only
+between the tree stage and the routed, extracted layout, so the window
 cannot be judged at the tree stage.
 
-The fix is for the detailed-route stage, which already extracts the
+A second scratch trial mended the window on run 011's routed database
+(before fill) with the layout tool: on its extraction it gave each clock leaf whose port
+registers came more than 22 ps early at SS one BUFx2 delay cell in front
+of those registers (29 registers on 11 leaves), placed the cells with
+every other cell locked, routed the touched nets again (0 router markers)
+and extracted once more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow's extraction
+     - port registers from the mean, SS
+     - FF
+     - setup, func SS
+     - hold, func FF
+   * - run 011 as routed
+     - -36.9 to +15.8 ps
+     - -16.1 to +15.6 ps
+     - +5.6 ps
+     - +1.2 ps
+   * - 11 delay cells
+     - -23.1 to +15.7 ps
+     - -9.6 to +15.5 ps
+     - +5.6 ps
+     - -3.0 ps
+
+The window is then met with 9 ps to spare, setup does not move, and hold
+at FF falls 4.2 ps short on the paths into the delayed registers. The fix
+is therefore for the detailed-route stage, which already extracts the
 routed layout before its repair: measure the port registers there, delay
-the leaves of those outside the window, and route those clock nets again,
-as it does for the hold buffers that it removes. It changes the layout, so
+the leaves of those outside the window, repair hold on the paths into them,
+and route those nets again, as it does for the hold buffers that it
+removes. It changes the layout, so
 it is a new flow run with its own sign-off; the miss stands in
 ``signoff/pending`` until then.
