@@ -12,7 +12,8 @@ What was run
    (checked record by record). ``make checks`` and ``scripts/sim16.sh`` then
    ran in the same clone.
 2. The whole sign-off command on a copy of run 011's final DEF, GDS and
-   netlist, at 6 jobs, writing ``runs/signoff.csv``::
+   netlist, at 6 jobs, writing ``runs/signoff.csv`` (the command's own
+   output, committed as written)::
 
        signoff run signoff/quailfinch_md.toml -D layout=build/snapE -j 6 --record --out build/signoff_run011
 
@@ -85,8 +86,37 @@ Lines of the sign-off report, in the order they finished::
     PASS  slack        36 of 36 items passed, 7210 s
     PASS  corners      11 of 11 items passed, 7212 s
     PASS  ir           2 of 2 items passed, 11749 s
+    PASS  exceptions   3 of 3 items passed, 16216 s
+    FAIL  clocks       15 of 16 items passed, 16219 s
+            fail port_skew/func/SS/clk: 0.038141 ns (at most 0.03225),
+            u_ingress.sb_hdr_valid$_SDFF_PP0_/CLK at 0.3847, mean 0.4228;
+            20 of 947 port registers over
+    PASS  constrained  19 of 19 items passed, 16219 s
+    PASS  sdc          21 of 21 items passed, 16221 s
+    PASS  routing      6 of 6 items passed, 17321 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    figures: bench_latency_cycles=22 bench_superblock_cycles=512 bench_satd_pixels=32
+    synth_cells=90236 die_area_um2=1.1601e+05 core_area_um2=1.1291e+05 cell_area_um2=18552
+    wire_length_um=2.4266e+06 power_mw=386.45 period_ns=0.645 setup_slack_ns=0.008703
+    hold_slack_ns=0.00135 timed_endpoints=1.0598e+05 exceptions=16 excepted_endpoints=356
+    max_delays_ns=4.645 superblock_pixel_cycles=16384 superblocks_per_us=3.0281
+    SIGNOFF FAIL quailfinch_md (not signed off): 27 passed; failed: clocks;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-and of the run of step 3::
+The whole run took 4 h 49 min at 6 jobs. Memory in use on the machine
+peaked at 29.6 GB, with the run of step 3 and the clean build of step 1
+beside it. It read ``signoff/pending`` when it
+started, before the row for the clocks miss was written, so its verdict is
+FAIL and not OPEN; no run has read that row yet. It wrote
+``runs/signoff.csv``, which later whole runs compare with (the record
+check). The routing check drew 18 to 86 markers in each strip of its first
+two tile sizes, as in runs 005 and 010, and passed.
+
+The run of step 3 gave the same verdicts for its four checks::
 
     PASS  exceptions   3 of 3 items passed, 13071 s
     FAIL  clocks       15 of 16 items passed, 13073 s
@@ -100,9 +130,7 @@ The notes of the whole run are those of run 010: DRC on the 240 windows
 drawn, LVS by tracing metal to the cells' pins, macro timing from typical
 views only, the four mutant survivors argued in ``doc/plan.rst``. The rtl
 check's note differs: 3,500 of its 75,017 compare points rested on random
-cycles, against 310 in run 010. The routing, levels, goals, faults and
-record checks of the whole run had not given their verdicts when this
-record was landed.
+cycles, against 310 in run 010.
 
 Miss: port registers early at SS
 --------------------------------

@@ -128,6 +128,10 @@ fix of every run that decided something.
      - 0
      - 123,174 cells with 197 ties
 
+``signoff.csv`` holds the main figures of the last whole sign-off run
+with ``--record``; the sign-off command wrote it (run 012), and its record
+check compares later whole runs with it.
+
 Records
 -------
 
