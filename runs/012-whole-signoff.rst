@@ -166,8 +166,8 @@ between the tree stage and the routed, extracted layout, so the window
 cannot be judged at the tree stage.
 
 A second scratch trial mended the window on run 011's routed database
-(before fill) with the layout tool: on its extraction it gave each clock leaf whose port
-registers came more than 22 ps early at SS one BUFx2 delay cell in front
+(before fill) with the layout tool: on its extraction it gave each clock
+leaf whose port registers came more than 22 ps early at SS one BUFx2 delay cell in front
 of those registers (29 registers on 11 leaves), placed the cells with
 every other cell locked, routed the touched nets again (0 router markers)
 and extracted once more:
@@ -190,13 +190,24 @@ and extracted once more:
      - -9.6 to +15.5 ps
      - +5.6 ps
      - -3.0 ps
+   * - and the route stage's repair on extracted wires
+     - -23.1 to +15.7 ps
+     - -9.6 to +15.5 ps
+     - +5.6 ps
+     - +0.1 ps
 
-The window is then met with 9 ps to spare, setup does not move, and hold
-at FF falls 4.2 ps short on the paths into the delayed registers. The fix
-is therefore for the detailed-route stage, which already extracts the
-routed layout before its repair: measure the port registers there, delay
-the leaves of those outside the window, repair hold on the paths into them,
-and route those nets again, as it does for the hold buffers that it
-removes. It changes the layout, so
-it is a new flow run with its own sign-off; the miss stands in
-``signoff/pending`` until then.
+The window is then met with 9 ps to spare and setup does not move, but
+hold at FF falls 4.2 ps short on three paths into the delayed registers.
+A third scratch step ran the route stage's own repair on extracted wires
+(``repair_on_extracted_wires`` with its 5 ps setup margin) on that
+database: it inserted three hold buffers, routed them with no marker, and
+brought hold to +0.1 ps, which leaves less than the 1.35 ps that sign-off
+read on run 011; no sign-off ran on these trials, and their scripts were
+scratch, not part of the flow.
+
+The fix is therefore for the detailed-route stage, which already extracts
+the routed layout before its repair: measure the port registers there,
+delay the leaves of those outside the window, and let the repair that
+follows mend hold on the paths into them, with a hold margin. It changes
+the layout, so it is a new flow run with its own sign-off; the miss stands
+in ``signoff/pending`` until then.
