@@ -13,8 +13,8 @@ proc route_clean {report} {
 
 # repair rounds on extracted wires, the changed nets routed again and each round that loses taken back; rounds
 # go on for small gains and for a few cells
-proc repair_on_extracted_wires {rules report setup_margin} {
-  repair_routed_timing -rounds 3 -more_rounds -all_gains -setup_margin $setup_margin \
+proc repair_on_extracted_wires {rules report setup_margin hold_margin} {
+  repair_routed_timing -rounds 3 -more_rounds -all_gains -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] -design_args -case_ports -route_args [list -output_drc $report]
   return [finish_route]
 }
