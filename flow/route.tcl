@@ -37,14 +37,121 @@ read_spef $build/route.spef
 read_constraints_again
 read_spef $build/route.spef
 
+# clock window of the port registers
+# The port budgets count from the mean clock arrival, so a register on a port path must be clocked within 5% of the
+# period (32.25 ps) of it. On the placement's estimates they all are (-8 to +28 ps), but on extracted wires control
+# registers of the ingress near the west edge, on leaves of few sinks, came up to 37 ps early at the slow corner
+# (run 012). Each leaf that drives such a register more than 22 ps early gets one delay cell in front of those
+# registers alone, and the repair below mends the hold that it costs.
+proc register_clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin]]
+  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "no rising clk arrival at $pin in $scene"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc port_register_offsets {scene} {
+  set registers [dict create]
+  foreach port [get_ports -filter "direction == input"] {
+    if {[regexp {^(clk|rst_n|reg_.*|scan_.*)$} [get_name $port]]} continue
+    foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
+      dict set registers [get_name $cell] 1
+    }
+  }
+  foreach port [get_ports -filter "direction == output"] {
+    if {[regexp {^(reg_.*|scan_.*)$} [get_name $port]]} continue
+    foreach cell [get_fanin -to $port -startpoints_only -only_cells] {
+      dict set registers [get_name $cell] 1
+    }
+  }
+  set mean [mean_clock_arrival clk $scene]
+  set offsets {}
+  foreach name [dict keys $registers] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    lappend offsets [list [expr {[register_clock_arrival $name/CLK $scene] - $mean}] $inst]
+  }
+  return [lsort -real -index 0 $offsets]
+}
+
+proc report_port_window {tag} {
+  foreach scene {func_slow func_fast} {
+    set offsets [port_register_offsets $scene]
+    puts [format "port registers %s, %s: %d registers, %+.1f to %+.1f ps from the mean arrival of %.1f ps" $tag \
+      $scene [llength $offsets] [lindex $offsets 0 0] [lindex $offsets end 0] [mean_clock_arrival clk $scene]]
+  }
+}
+
+report_port_window before
+set block [ord::get_db_block]
+set early_leaves [dict create]
+foreach entry [port_register_offsets func_slow] {
+  lassign $entry offset inst
+  if {$offset >= -22.0} break
+  dict lappend early_leaves [[[$inst findITerm CLK] getNet] getName] $inst
+}
+if {[dict size $early_leaves]} {
+  set standing {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend standing $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set touched [dict keys $early_leaves]
+  global_route -start_incremental
+  dict for {leaf insts} $early_leaves {
+    set x 0
+    set y 0
+    set loads {}
+    foreach inst $insts {
+      lassign [$inst getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x / double([llength $insts])}]
+      set y [expr {$y + $inst_y / double([llength $insts])}]
+      lappend loads [get_pins [$inst getName]/CLK]
+    }
+    set location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location $location \
+      -buffer_name port_clock_delay -net_name port_clock_delay
+    puts "port registers: [llength $insts] on $leaf behind a delay cell at $location"
+  }
+  detailed_placement
+  foreach inst $standing {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$block getInsts] {
+    if {![string match port_clock_delay* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend touched [$net getName] }
+    }
+  }
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  set left [route_clean $build/route_drc.rpt]
+  puts "port clock route: $left markers left"
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/route.spef
+  read_spef $build/route.spef
+  read_constraints_again
+  read_spef $build/route.spef
+}
+report_port_window after
+
 # repair on extracted wires
 # Paths that the global routes led round crowded places are repaired on the extracted layout, and the changed nets
-# are routed again. Each round that loses is taken back. The repair aims 5 ps above met, because sign-off read
-# the west inputs about 1 ps slower than this extraction (run 011).
+# are routed again. Each round that loses is taken back. The repair aims 5 ps above met in setup, because sign-off
+# read the west inputs about 1 ps slower than this extraction (run 011), and 2 ps above met in hold, where the
+# delay cells above left 0.1 ps in a trial on run 011's layout (run 012).
 set_repair_cells
 bar_slvt
-set left [repair_on_extracted_wires $platform/rcx_patterns.rules $build/route_drc.rpt 5]
+set left [repair_on_extracted_wires $platform/rcx_patterns.rules $build/route_drc.rpt 5 2]
 puts "repaired route: $left markers left"
+report_port_window repaired
 
 # inputs padded beyond their hold
 # The hold repair of the clock-tree stage counted the port budgets from a reference that lay 16 ps early, and the
@@ -106,6 +213,7 @@ if {[llength $padding]} {
   set left [route_clean $build/route_drc.rpt]
   puts "unpadded route: $left markers left"
 }
+report_port_window final
 report_vt_share
 write_db $build/route.odb
 write_def $build/route.def
