@@ -153,6 +153,7 @@ module quailfinch_md_tb;
   longint source_limit = 64'h7FFFFFFFFFFFFFFF;
   longint pred_beats_taken = 0;
   longint source_beats_taken = 0;
+  longint source_take_cycle = -1;
   int pred_flush_seen = 0;
   int source_flush_seen = 0;
 
@@ -204,6 +205,7 @@ module quailfinch_md_tb;
       sb = source_queue[0];
       source_beat++;
       source_beats_taken++;
+      source_take_cycle = cycle;
       if (source_beat >= sb.source_beats) begin
         void'(source_queue.pop_front());
         source_beat = 0;
@@ -275,6 +277,8 @@ module quailfinch_md_tb;
   bit [63:0] golden_records [$];
   int golden_index = 0;
   bit golden_compare_on = 0;
+  superblock contrast_sb = null;
+  int contrast_records = -1;
 
   function automatic string describe(bit [63:0] record);
     return $sformatf("%016h (candidate %0d depth %0d node %0d cost %0d column %0d row %0d pass %0d segment %0d frame_start %0d)", record, record[2:0], record[4:3], record[10:5], record[35:11], record[42:36], record[49:43], record[50], record[53:51], record[54]);
@@ -315,6 +319,7 @@ module quailfinch_md_tb;
     parameter_set set;
     parameter_set variant;
     decision outcome;
+    decision contrast;
     if (model_queue.size() == 0)
       return 0;
     sb = model_queue.pop_front();
@@ -330,6 +335,15 @@ module quailfinch_md_tb;
     group_variants.delete();
     group_observed.delete();
     group_observed_cycle.delete();
+
+    // the same superblock decided as if its left neighbor were available
+    contrast = null;
+    if (sb == contrast_sb) begin
+      sb.beat_header[0][HEADER_TILE_LEFT] = 1'b0;
+      contrast = model.decide(sb, set, model_state.copy());
+      sb.beat_header[0][HEADER_TILE_LEFT] = 1'b1;
+    end
+
     if (sb.alternative_sets.size() == 0) begin
       outcome = model.decide(sb, set, model_state);
       group_variants.push_back(outcome);
@@ -340,6 +354,13 @@ module quailfinch_md_tb;
         variant = sb.alternative_sets[i];
         outcome = model.decide(sb, variant, model_state.copy());
         group_variants.push_back(outcome);
+      end
+    end
+    if (contrast != null) begin
+      contrast_records = 0;
+      for (int i = 0; i < 85; i++) begin
+        if (contrast.record[i] != group_variants[0].record[i])
+          contrast_records++;
       end
     end
     return 1;
@@ -468,7 +489,7 @@ module quailfinch_md_tb;
       if (in_core_reset_window(cycle) && (pred_ready !== 1'b0 || src_ready !== 1'b0 || dec_valid !== 1'b0))
         fail($sformatf("rst_n: pred_ready %b src_ready %b dec_valid %b at edge %0d after the fall, %0d after the rise", pred_ready, src_ready, dec_valid, cycle - core_fall_cycle + 1, core_reset_low ? -1 : cycle - core_rise_cycle + 1));
       if (framing_hold && cycle >= framing_hold_from && (pred_ready !== 1'b0 || src_ready !== 1'b0))
-        fail($sformatf("framing error: pred_ready %b src_ready %b before rst_n", pred_ready, src_ready));
+        fail($sformatf("framing error: pred_ready %b src_ready %b at edge %0d after the offending beat", pred_ready, src_ready, cycle - framing_hold_from + RESET_REACH));
     end
   end
 
@@ -1106,7 +1127,6 @@ module quailfinch_md_tb;
       core_reset_count++;
       pred_enable = 0;
       source_enable = 0;
-      framing_hold = 0;
       if (register_current != null && !register_current.crossed_core_reset) begin
         register_current.crossed_core_reset = 1;
         register_current.core_reset_time = $realtime;
@@ -1118,6 +1138,7 @@ module quailfinch_md_tb;
       rst_n = 1'b1;
       core_reset_low = 0;
       core_rise_cycle = cycle;
+      framing_hold = 0;
     endtask
 
     task pulse_core_reset(int edges);
@@ -1767,7 +1788,130 @@ module quailfinch_md_tb;
       queue_frame(1, 1, 0, plan, 0, 0, 0);
       start_streams(512);
       wait_for_records(4000);
+      table_write_sweep(plan);
       finish_run();
+    endtask
+
+    function int access_cycles(register_access access);
+      return int'((access.ack_time - access.raise_time) / REGISTER_PERIOD_NS);
+    endfunction
+
+    // A frame start whose header is let through delay clk cycles after a
+    // write to entry is raised. With a reset, reg_rst_n falls 1 ns after the
+    // cut-th reg_clk edge from the raise (-1 for before it), and a write to
+    // follow_entry is raised in the first reg_clk cycle after the reset.
+    task write_against_commit(parameter_set plan, int delay, bit with_reset, int cut, int entry, int follow_entry, output int length);
+      superblock sb;
+      register_access access;
+      register_access follow;
+      realtime raise_at;
+      bit [31:0] data;
+
+      wait_for_commit();
+      program_set(plan);
+      source_limit = source_beats_taken;
+      sb = make_superblock(0, 0, rng.below(8), 1'(rng.below(2)), 1, 0, plan, 1);
+      submit(sb);
+      pred_enable = 1;
+      source_enable = 1;
+      data = 32'(rng.next());
+      if (data == mirror_table[entry])
+        data[5] = !data[5];
+      follow = null;
+
+      @(posedge reg_clk);
+      raise_at = $realtime + 3 * REGISTER_PERIOD_NS;
+      fork
+        begin
+          repeat (3)
+            @(negedge reg_clk);
+          access = start_access(1, COST_TABLE_ADDR + 12'(entry), data);
+        end
+        begin
+          #(raise_at - $realtime + delay * period_ns);
+          source_limit = 64'h7FFFFFFFFFFFFFFF;
+        end
+        begin
+          if (with_reset) begin
+            #(raise_at - $realtime + cut * REGISTER_PERIOD_NS + 1.0);
+            pulse_register_reset(REGISTER_RESET_CYCLES);
+            follow = start_access(1, COST_TABLE_ADDR + 12'(follow_entry), 32'(rng.next()));
+          end
+        end
+      join
+
+      finish_write(access);
+      length = access.aborted ? -1 : access_cycles(access);
+      if (follow != null)
+        finish_write(follow);
+      register_check(COST_TABLE_ADDR + 12'(entry));
+      if (follow != null)
+        register_check(COST_TABLE_ADDR + 12'(follow_entry));
+      wait_for_commit();
+      wait_for_records(4000);
+    endtask
+
+    // cost-table writes held by a conversion and cut by reg_rst_n
+    task table_write_sweep(parameter_set plan);
+      register_access access;
+      int entry;
+      int follow_entry;
+      int idle_length;
+      int length;
+      int best_length;
+      int best_delays [$];
+      int delay;
+
+      // every entry nonzero, so that a write with cleared data shows wherever it lands
+      for (int q = 0; q < 256; q++) begin
+        if (table_plan[q] == 0)
+          table_plan[q] = 32'h00010001;
+        register_write(COST_TABLE_ADDR + 12'(q), table_plan[q]);
+      end
+
+      // neither entry is read by the conversion, so the records do not depend on the order
+      entry = rng.between(1, 255);
+      while (in_pool(entry))
+        entry = rng.between(1, 255);
+      follow_entry = rng.between(1, 255);
+      while (in_pool(follow_entry) || follow_entry == entry)
+        follow_entry = rng.between(1, 255);
+
+      access = start_access(1, COST_TABLE_ADDR + 12'(entry), 32'(rng.next()));
+      finish_write(access);
+      idle_length = access_cycles(access);
+
+      // The header delay at which the write waits longest for the conversion.
+      // The middle of that range is taken, because at its ends a fraction of a
+      // clk cycle decides whether the write meets the conversion at all.
+      best_length = idle_length;
+      for (int step = -12; step <= 24; step += 2) begin
+        write_against_commit(plan, step, 0, 0, entry, follow_entry, length);
+        $display("header %0d clk cycles after the table write: write took %0d reg_clk cycles, %0d without a conversion", step, length, idle_length);
+        if (length > best_length) begin
+          best_length = length;
+          best_delays.delete();
+        end
+        if (length == best_length)
+          best_delays.push_back(step);
+      end
+      if (best_length < idle_length + 2) begin
+        fail($sformatf("no table write waited for a conversion: %0d reg_clk cycles at most, %0d without one", best_length, idle_length));
+        return;
+      end
+      delay = best_delays[best_delays.size() / 2];
+      $display("reg_rst_n sweep with the header %0d clk cycles after the table write", delay);
+
+      // reg_rst_n reaches the port only at reg_clk edges, so the fall moves one edge a step
+      for (int cut = -1; cut <= best_length + 2; cut++)
+        write_against_commit(plan, delay, 1, cut, entry, follow_entry, length);
+
+      // a write that landed at another address shows here
+      for (int q = 0; q < 256; q++) begin
+        if (!mirror_table_known[q])
+          fail($sformatf("bench: cost table entry %0d was never written", q));
+        register_check(COST_TABLE_ADDR + 12'(q));
+      end
     endtask
 
     task expect_framing_error(longint offending_beat);
@@ -1778,7 +1922,7 @@ module quailfinch_md_tb;
         @(negedge clk);
       if (source_beats_taken <= offending_beat)
         fail("the offending source beat was never taken");
-      framing_hold_from = cycle + RESET_REACH;
+      framing_hold_from = source_take_cycle + RESET_REACH;
       framing_hold = 1;
       wait_clk(RESET_REACH + 1);
 
@@ -1800,8 +1944,43 @@ module quailfinch_md_tb;
       parameter_set plan;
       superblock sb;
       longint base;
+      longint pred_base;
+      int records_before;
       power_up(0);
       choose_cost_table();
+
+      // 511 source beats with all 512 prediction beats, then the next start bit
+      plan = random_plan(1);
+      program_set(plan);
+      base = source_beats_taken;
+      pred_base = pred_beats_taken;
+      records_before = records_seen;
+      source_limit = base + 3 * 512 - 1;
+      queue_frame(2, 1, 0, plan, 0, 0, 0);
+      sb = make_superblock(2, 0, 3, 0, 0, 0, plan, 0);
+      sb.source_beats = 511;
+      sb.decided = 0;
+      submit(sb);
+      sb = make_superblock(3, 0, 3, 0, 0, 0, plan, 0);
+      sb.source_beats = 1;
+      sb.prediction_beats = 0;
+      sb.decided = 0;
+      submit(sb);
+      start_streams(512);
+      while ((pred_queue.size() > 0 || source_beats_taken < base + 3 * 512 - 1) && cycle < core_rise_cycle + 30000)
+        @(negedge clk);
+      if (pred_beats_taken - pred_base != 3 * 512)
+        fail($sformatf("%0d of %0d prediction beats taken before the offending source beat", pred_beats_taken - pred_base, 3 * 512));
+      wait_clk(8);
+      expect_framing_error(base + 3 * 512 - 1);
+      wait_for_records(4000);
+
+      // nothing from the broken superblock
+      wait_clk(1000);
+      if (records_seen - records_before != 2 * 85)
+        fail($sformatf("%0d records before rst_n, expected %0d for the two complete superblocks", records_seen - records_before, 2 * 85));
+      pulse_core_reset(CORE_RESET_CYCLES);
+      check_status();
 
       // a short superblock
       plan = random_plan(1);
@@ -1872,9 +2051,27 @@ module quailfinch_md_tb;
       finish_run();
     endtask
 
+    // first superblock column of a tile, by get_tile_offset in the VP9 Bitstream and Decoding Process Specification
+    function int tile_first_column(int tile, int frame_width, int tile_columns_log2);
+      int mi_columns;
+      int sb_columns;
+      int mi_offset;
+      mi_columns = (frame_width + 7) >> 3;
+      sb_columns = (mi_columns + 7) >> 3;
+      mi_offset = ((tile * sb_columns) >> tile_columns_log2) << 3;
+      if (mi_offset > mi_columns)
+        mi_offset = mi_columns;
+      return mi_offset >> 3;
+    endfunction
+
     // left neighbors unavailable at each tile's first column
     task test_tiles();
       parameter_set plan;
+      superblock sb;
+      int columns;
+      int boundary;
+      int first;
+      int found;
       power_up(0);
       choose_cost_table();
       plan = random_plan(1);
@@ -1886,8 +2083,42 @@ module quailfinch_md_tb;
       queue_frame(3, 1, 1, plan, 1, 2, 1);
       wait_for_commit();
       program_set(plan);
+
+      // Two superblock rows of a 7680-wide frame in two tile columns. The
+      // last column of the first tile in row 1 comes just before the second
+      // tile's first superblock, so a left neighbor taken there is wrong.
+      plan = vary_plan(plan, 1, 3);
+      for (int s = 0; s < 8; s++)
+        plan.lambda[s] = 16'(rng.between(4096, 65535));
+      columns = tile_first_column(2, 7680, 1);
+      boundary = tile_first_column(1, 7680, 1);
+      first = submitted.size();
+      queue_frame(columns, 2, 0, plan, boundary, 0, 1);
+      $display("8K frame: %0d superblock columns, second tile from column %0d", columns, boundary);
+
+      // coding order and tile_left as sent
+      found = -1;
+      for (int i = first; i < submitted.size(); i++) begin
+        sb = submitted[i];
+        if (sb.column() == boundary && sb.row() == 0)
+          found = i;
+        if (sb.column() != 0 && sb.tile_left() != (sb.column() == boundary))
+          fail($sformatf("bench: %s has tile_left %0d", sb.name(), sb.tile_left()));
+      end
+      if (found <= first || submitted[found - 1].column() != boundary - 1 || submitted[found - 1].row() != 1)
+        fail($sformatf("bench: column %0d row 0 does not follow column %0d row 1 in the stream", boundary, boundary - 1));
+      else
+        contrast_sb = submitted[found];
+      wait_for_commit();
+      program_set(plan);
       wait_for_commit();
       wait_for_records(4000);
+      if (contrast_records < 0)
+        fail("bench: the superblock at the tile boundary was never decided");
+      else if (contrast_records == 0)
+        fail($sformatf("bench: a left neighbor at column %0d would change no record, so the case shows nothing", boundary));
+      else
+        $display("a left neighbor at column %0d would change %0d of its 85 records", boundary, contrast_records);
       finish_run();
     endtask
 
