@@ -281,7 +281,8 @@ The unit counts source beats. A framing error is a beat with ``start`` set
 at any count but 0, a beat with ``start`` clear at count 0, or a first
 superblock after ``rst_n`` without ``frame_start``. On a framing error the
 unit sets ``STATUS.FRAMING_ERROR``, takes the offending beat and discards it,
-and then holds both ``pred_ready`` and ``src_ready`` low until ``rst_n``.
+and holds both ``pred_ready`` and ``src_ready`` low from the fourth ``clk``
+edge after that beat at the latest until ``rst_n``.
 Superblocks whose predictions and source were complete before the error are
 decided and their records are sent. The unit does not resynchronize by
 itself, because the prediction stream is framed by count alone and could

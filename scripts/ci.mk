@@ -7,9 +7,10 @@ CI_OUT := build/ci
 
 ci: ci-function ci-flow ci-early ci-layout ci-checks ci-equiv
 
-# bench, lock and design, line and branch coverage (from RTL freeze on), and the mutants
+# bench, lock and design, line and branch coverage (from RTL freeze on), the mutants, and the review cases planted
+# as faults
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults -j 4 --out $(CI_OUT)/function
 
 # the flow at full size through detailed routing
 ci-flow:

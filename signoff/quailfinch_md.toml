@@ -71,3 +71,16 @@ reason = "read data held in clk flops until the synchronized acknowledge returns
 [[retimed]]
 registers = ["u_node_sums.*"]
 reason = "synthesis drops the node sums' constant bits (bit 0 of every SATD and the unused top bits), so the remaining bits pair under shifted names; the equivalence check proves the netlist equal to the RTL"
+
+# the review cases of doc/design_review.rst, each planted as the plan first had it
+[[fault]]
+patch = "tests/faults/tile_left_ignored.patch"
+fails = "bench:run/test=tiles,seed=10"
+
+[[fault]]
+patch = "tests/faults/framing_no_hold.patch"
+fails = "bench:run/test=framing,seed=9"
+
+[[fault]]
+patch = "tests/faults/register_fields_reset.patch"
+fails = "bench:run/test=reset_transfer,seed=8"
