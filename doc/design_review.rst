@@ -7,7 +7,9 @@ errors, and the budgets. The second read the plan's neighbor rule, framing
 recovery and register-port reset. Each row gives the failing case that was
 shown, its severity, the fix now in the specification, and the test or run
 that covers it. The last column names the bench run (``+test=NAME``) or the
-run record in ``runs/``.
+run record in ``runs/``. Each case of the second round is also planted as the
+plan first had it, from a patch in ``tests/faults/``, and the sign-off's
+faults check requires the named run to fail on it.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +135,11 @@ run record in ``runs/``.
      - high
      - The header carries ``tile_left``. With it set, the left neighbor of
        the superblock's first column is unavailable.
-     - ``tiles``, and frame b of the golden case (``tile_left`` at column 1)
+     - ``tiles``: small frames in two and three tile columns, and two
+       superblock rows of a 7680-wide frame in two tile columns (the second
+       from column 60 by the VP9 tile-offset rule), where a left neighbor
+       taken at column 60 would change records; frame b of the golden case
+       (``tile_left`` at column 1); fault ``tile_left_ignored``
    * - S2
      - Recovery from a source framing error hung or misaligned the streams
        for good. With 511 source beats followed by a start bit, dropping the
@@ -144,8 +150,10 @@ run record in ``runs/``.
      - On a framing error the unit sets the status bit and holds
        ``pred_ready`` and ``src_ready`` low until ``rst_n``, which restarts
        both streams at a frame start. It no longer resynchronizes by itself.
-     - ``framing``: a short superblock and a missing start bit, then
-       ``rst_n`` and recovery
+     - ``framing``: 511 source beats with complete predictions and then a
+       start bit, a short superblock, a missing start bit and a first
+       superblock without a frame start, each followed by ``rst_n`` and
+       recovery; fault ``framing_no_hold``
    * - S3
      - A reset of the register port's domain alone could corrupt a waiting
        table write. The write waits in ``clk`` during a conversion, its
@@ -159,4 +167,10 @@ run record in ``runs/``.
        when the ``clk`` side reports itself idle through a synchronized busy
        level. Both resets have a stated minimum length.
      - ``reset_transfer``: a reset of each domain in each cycle of a
-       transfer, including a table write held by a conversion
+       transfer, and ``reg_rst_n`` at each ``reg_clk`` edge over a table
+       write held by a conversion, with a write in the first cycle after
+       the reset and a read-back of the whole table; fault
+       ``register_fields_reset``, which the bench did not catch before
+       that sweep. At the stated clocks the minimum ``reg_rst_n`` outlasts
+       every ``clk`` access, so the idle report itself is not exercised
+       (mutants 25 and 105 survive, ``doc/plan.rst``)

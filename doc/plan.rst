@@ -627,12 +627,23 @@ specification. Its runs:
    * - ``reset_both``
      - both resets together at their minimum length from a random start
    * - ``reset_transfer``
-     - a reset of each domain in each cycle of a register-port transfer
+     - a reset of each domain in each cycle of a register-port transfer, and
+       ``reg_rst_n`` at each ``reg_clk`` edge over a cost-table write that a
+       conversion holds, then a read-back of the whole table
    * - ``framing``
-     - a short superblock and a missing start bit set the framing error
+     - 511 source beats and then a start bit, a short superblock, a missing
+       start bit and a first superblock without a frame start set the
+       framing error and stop both streams until ``rst_n``
    * - ``tiles``
-     - an 8K-wide frame with two tile columns, left neighbors unavailable at
-       column 60
+     - small frames in two and three tile columns, and two superblock rows
+       of a 7680-wide frame in two tile columns, left neighbors unavailable
+       at column 60
+   * - ``golden``
+     - the golden case of the reference model, record for record
+
+The review cases S1 to S3 (``doc/design_review.rst``) are also planted as
+faults from ``tests/faults/``, and the sign-off's faults check requires the
+``tiles``, ``framing`` and ``reset_transfer`` runs to fail on them.
 
 The sign-off command's mutants run on this bench. Four mutants survive
 because no legal stimulus at the ports can tell them apart from the design:
@@ -661,7 +672,8 @@ because no legal stimulus at the ports can tell them apart from the design:
        registers hold the same value either way in the cycle that uses them
 
 Line and branch coverage of the eleven runs is 100% (1,096 lines, 494
-branches), with no exclusion.
+branches), with no exclusion, and the runs took 12.4 s of simulation together in the
+sign-off bench check at commit 5a12764.
 
 RTL freeze
 ----------
