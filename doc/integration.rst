@@ -22,17 +22,21 @@ Views
    * - abstract
      - ``quailfinch_md.lef``
    * - timing, slow and fast corners
-     - ``quailfinch_md_ss.lib``, ``quailfinch_md_ff.lib``
+     - ``quailfinch_md_slow.lib``, ``quailfinch_md_fast.lib``
    * - netlist
      - ``quailfinch_md.v``
-   * - parasitics
-     - ``quailfinch_md.spef``
+   * - parasitics, one for each view
+     - ``quailfinch_md_slow.spef``, ``quailfinch_md_fast.spef``
    * - constraints, by mode
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - ``quailfinch_md_func.sdc``, ``quailfinch_md_shift.sdc``, written from
+       ``constraints/func.sdc`` and ``constraints/shift.sdc``
 
 Each timing view is written in a session that has only its own corner
 loaded, because a view written with several corners loaded takes the slow
-clock-to-output and hides hold misses at the level above.
+clock-to-output and hides hold misses at the level above. Those sessions
+read the constraints without their ``set_driving_cell`` lines, so that the
+views do not count a driver into every arc, and the level above applies its
+own drivers.
 
 Outline and pins
 ----------------
@@ -81,7 +85,13 @@ Timing budgets at the boundary
 
 Port delays count from the mean clock arrival at the block's registers.
 Every data port is registered at the pin, except ``dec_ready``, which also
-drives the load of the east pin register through one gate.
+drives the load of the east pin register through one gate. The block is
+closed with a BUFx4 driver on every input and 4 fF on every output (10 fF
+on ``dec_*``). Hold at the west inputs is close at the fast corner: with an
+ideal driver in place of the BUFx4, the hand-off session of run 013 reads
+-1.6 ps of hold at ``pred_data[592]``, so the level above must drive the
+west pins no faster than a BUFx4 does, or time that hold with its own
+drivers against the fast view.
 
 Power
 -----
