@@ -543,12 +543,16 @@ Write setup at the slow corner still leaves about 380 ps for a 130 um hop.
 The flops that drive macro inputs are RVT, whose clock-to-output is the
 longest. The registers on port paths must arrive within 5% of the period
 (32.25 ps) of the mean register arrival at every corner, since the port
-budgets count from that mean. On run 011 the tree missed this at SS by
-5.9 ps, with 20 west control registers on early leaves (run 012). On the
-placement's estimates they lie inside the window, so the route stage, which
-extracts the routed wires, is to delay those leaves. Clock gates are instantiated per pipeline group, enabled by the
-beat valid, with their test enable on ``scan_en``. Gated registers carry no
-reset.
+budgets count from that mean. On the placement's estimates the tree
+meets this, but on extracted wires about 20 control registers of the
+ingress near the west edge, on leaves of few sinks, come up to 38 ps early
+at SS (runs 011 and 012). The route stage therefore measures every port
+register on its extraction and gives each leaf whose port registers come
+more than 22 ps early one delay cell in front of those registers alone
+(eleven cells for 29 registers on the layout of run 013), and the repair
+that follows keeps 2 ps of hold. Clock gates are instantiated per
+pipeline group, enabled by the beat valid, with their test enable on
+``scan_en``. Gated registers carry no reset.
 
 The grid is a mesh on M8 and M9, with the cell rails on M1 and M2 and via
 stacks onto the macros' M4 rails. The macros are taken at 2.5 mW for each

@@ -127,9 +127,18 @@ fix of every run that decided something.
      - as run 010
      - 0
      - 123,174 cells with 197 ties
+   * - 013
+     - 140565f, and a fresh clone of it (identical layout)
+     - GDS, whole sign-off (see record)
+     - +8.7 (sign-off, func SS)
+     - 0 (sign-off)
+     - +1.1 (sign-off, FF)
+     - as run 010
+     - 0
+     - 123,192 cells with 197 ties
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run
-with ``--record``; the sign-off command wrote it (run 012), and its record
+with ``--record``; the sign-off command wrote it (run 013), and its record
 check compares later whole runs with it.
 
 Records
@@ -160,3 +169,7 @@ Records
   committed flow builds and the picture in the README.
 - ``012-whole-signoff.rst``: run 011's layout rebuilt from a fresh clone,
   and its whole sign-off: slack and IR met, port registers early at SS.
+- ``013-port-window.rst``: delay cells in the route stage for the port
+  registers that came early on extracted wires, the directed cases and
+  planted faults of the second review round, and the whole sign-off of the
+  new layout.
