@@ -88,3 +88,8 @@ max = 16870
 [[goal]]
 figure = "superblocks_per_us"
 value = "1000.0 / (bench_superblock_cycles * period_ns)"
+
+# outline at RTL freeze: core 475.20 x 237.60 um at 62% starting utilization, 2.16 um margin, die 479.52 x 241.92 um
+[[goal]]
+figure = "die_area_um2"
+max = 116006
