@@ -86,7 +86,8 @@
       "+test=reset_transfer +seed=8",
       "+test=framing +seed=9",
       "+test=tiles +seed=10",
-      "+test=golden +seed=11"
+      "+test=golden +seed=11",
+      "+test=slow_clock +seed=12 +clk_period_ns=10"
     ]
   },
   "spec": "doc/interface.rst",

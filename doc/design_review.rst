@@ -171,6 +171,7 @@ faults check requires the named run to fail on it.
        write held by a conversion, with a write in the first cycle after
        the reset and a read-back of the whole table; fault
        ``register_fields_reset``, which the bench did not catch before
-       that sweep. At the stated clocks the minimum ``reg_rst_n`` outlasts
-       every ``clk`` access, so the idle report itself is not exercised
-       (mutants 25 and 105 survive, ``doc/plan.rst``)
+       that sweep. ``slow_clock``: ``clk`` at 10 ns against the 4 ns
+       ``reg_clk``, where a ``clk`` access outlasts a minimum ``reg_rst_n``
+       and the idle report decides; fault ``busy_level_ignored`` (mutant 25
+       caught, mutant 105 survives as argued in ``doc/plan.rst``)

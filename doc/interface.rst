@@ -651,7 +651,10 @@ The port is a four-phase handshake in ``reg_clk``. The requester drives
 them until ``reg_ack`` is 1. The unit then holds ``reg_ack`` at 1, with
 ``reg_rdata`` valid for a read, until it sees ``reg_req`` at 0, and then
 lowers ``reg_ack``. The next request may be raised once ``reg_ack`` is seen
-at 0. ``reg_we``, ``reg_addr`` and ``reg_wdata`` are ignored while
+at 0. The requester lowers ``reg_req`` within three ``reg_clk`` cycles of
+seeing ``reg_ack`` at 1. A request held longer can be carried out a second
+time when ``rst_n`` falls between its acknowledge and the fall of
+``reg_req``. ``reg_we``, ``reg_addr`` and ``reg_wdata`` are ignored while
 ``reg_req`` is 0 and during ``reg_rst_n``, and a read ignores ``reg_wdata``.
 Every access is carried out in ``clk`` in one cycle, except a cost table
 access during a conversion, which waits for it. An access takes
@@ -758,10 +761,11 @@ side reports itself idle. A request that had not reached the ``clk`` side
 is dropped. No access is applied with changed or cleared address or data.
 A request that waited out ``rst_n`` and is cut by ``reg_rst_n`` before the
 ``clk`` side takes it is either carried out with its own fields or dropped.
-The minimum length of ``reg_rst_n`` covers the synchronizers, and at the
-stated clocks it also outlasts the longest ``clk`` access (about 26 cycles,
-17 ns, for a table access behind a conversion). The idle report keeps the
-port safe with a shorter reset or a faster ``reg_clk``.
+The minimum length of ``reg_rst_n`` covers the synchronizers. At the stated
+clocks it also outlasts the longest ``clk`` access (about 26 cycles, 17 ns,
+for a table access behind a conversion). With a slower ``clk`` it does not,
+and the idle report then keeps the port safe, within the clock ratios given
+below.
 
 Both together: the block starts as after power-up, except that the cost
 table keeps its contents. The above line and the left-column store need no
@@ -769,6 +773,73 @@ reset, because the first superblock after ``rst_n`` is a frame start at row
 0 and column 0, where both neighbors are unavailable. Entry 0 of the cost
 table is looked up for a probability of 0, which is the reset value of every
 ``PROB`` register.
+
+Clock ratio
+~~~~~~~~~~~
+
+``clk`` and ``reg_clk`` may stand at any phase to each other, and ``clk``
+may be slower than ``reg_clk``, as it is during bring-up, in test and in
+slower speed grades. The register port is specified for a ``clk`` frequency
+from 0.4 to 6.4 times that of ``reg_clk``, which is 100 MHz to 1.6 GHz
+against the stated 250 MHz. The minimum reset lengths above hold anywhere
+in that range. Both ends are set by the synchronizers of the request,
+acknowledge and busy levels, which pass a level in two edges of the
+receiving clock, together with the resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - end
+     - limit
+     - cause
+   * - slow ``clk``
+     - ``clk`` period at most 2.5 ``reg_clk`` periods
+     - After ``reg_rst_n`` the ``reg_clk`` side reads the busy level to
+       learn whether the ``clk`` side took the request that the reset cut.
+       The ``clk`` side can still take it up to two ``clk`` periods after
+       the reset lowered the request level, and its busy level must cross
+       before the port leaves the reset. A minimum ``reg_rst_n`` leaves six
+       ``reg_clk`` periods for that when its synchronizer sees the fall
+       late and the rise early, so two ``clk`` periods must fit into six
+       ``reg_clk`` periods. The limit keeps one ``reg_clk`` period of
+       margin.
+   * - fast ``clk``
+     - ``reg_clk`` period at most 6.4 ``clk`` periods
+     - The ``clk`` side takes no request for 32 cycles after ``rst_n``,
+       about 35 ``clk`` cycles from the moment the reset clears an
+       acknowledge. This must outlast the ``reg_clk`` side's own reset at
+       power-up (five ``reg_clk`` cycles at most), so that no request is
+       taken from its unknown state. It must also outlast the fall of the
+       request level of an access whose acknowledge ``rst_n`` cut (five
+       ``reg_clk`` cycles when the requester lowers ``reg_req`` at the
+       first edge at which it sees ``reg_ack``), so that the access is not
+       carried out a second time.
+
+Over this range each minimum reset length, counted in its own clock, is
+the following length in the other clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum
+     - in the other clock, slow end
+     - in the other clock, fast end
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - 20 ``reg_clk`` cycles
+     - 1.25 ``reg_clk`` cycles
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles
+     - 3.2 ``clk`` cycles
+     - 51 ``clk`` cycles
+
+Below the range, a minimum ``reg_rst_n`` can end before the busy level of
+an access that the ``clk`` side took as the reset arrived. The port then
+takes the next request while the ``clk`` side still carries out the cut
+access, and acknowledges it without carrying it out. A slower ``clk``
+therefore needs ``reg_rst_n`` held for at least four ``clk`` cycles as well
+as for its 8 ``reg_clk`` cycles.
 
 Latency and throughput
 ----------------------

@@ -644,13 +644,25 @@ specification. Its runs:
        at column 60
    * - ``golden``
      - the golden case of the reference model, record for record
+   * - ``slow_clock``
+     - ``clk`` at 10 ns against the 4 ns ``reg_clk``: accesses while the
+       ``clk`` side is busy or in reset, ``reg_rst_n`` and ``rst_n`` in
+       mid-access, the busy report, and full read-backs
 
 The review cases S1 to S3 (``doc/design_review.rst``) are also planted as
 faults from ``tests/faults/``, and the sign-off's faults check requires the
 ``tiles``, ``framing`` and ``reset_transfer`` runs to fail on them.
 
-The sign-off command's mutants run on this bench. Four mutants survive
-because no legal stimulus at the ports can tell them apart from the design:
+The sign-off command's mutants run on this bench. The ``slow_clock`` run
+drives ``clk`` at 10 ns against the 4 ns ``reg_clk``, the slow end of the
+clock ratios that the interface document gives, where a table access on the
+``clk`` side outlasts a minimum ``reg_rst_n``. With the twelve runs, the
+sign-off's mutant check caught 29 of 30 mutants over all modules and 18 of
+20 in control logic, against 28 and 18 with the eleven runs before it. The
+mutant now caught is the busy level of ``register_port`` stuck at 0, on
+which ``slow_clock`` fails: the port takes the request raised after
+``reg_rst_n`` while the ``clk`` side still carries out the cut access, and
+acknowledges it without carrying it out. Three mutants survive:
 
 .. list-table::
    :header-rows: 1
@@ -661,23 +673,35 @@ because no legal stimulus at the ports can tell them apart from the design:
      - it follows a reset valid, so it is 0 from the second cycle of a reset
        that lasts at least 8, and the entries it could load are rewritten
        before they are read
-   * - busy level of ``register_port`` stuck at 0
-     - the ``reg_clk`` side reads it only after ``reg_rst_n``, and the 8-cycle
-       minimum (32 ns) outlasts the longest ``clk`` access (about 17 ns)
    * - ``entry_started`` term of the superblock queue's start condition in
        ``context_unit`` stuck at 1
      - the entry at the start pointer is never valid and started at once,
        because a superblock is scaled only after the one three ahead of it
        was released
-   * - load condition of the ``acc_*`` registers of ``register_port``
-       inverted
-     - the held fields change only in the idle state, at least one
-       ``reg_clk`` period before the ``clk`` side can take a request, so the
-       registers hold the same value either way in the cycle that uses them
+   * - load condition of ``acc_wdata`` in ``register_port`` inverted
+     - the held fields change only as the request level rises, and the
+       ``clk`` side takes a request on the level that it sampled two ``clk``
+       edges before. The register therefore differs only if the level fell
+       and rose again within two ``clk`` periods. After a reset the level
+       stays low for at least eight ``reg_clk`` periods, which is more than
+       two ``clk`` periods anywhere in the supported clock ratios. The one
+       other case is a requester that holds ``reg_req``, after an
+       acknowledge that ``rst_n`` cut, until the ``clk`` side's restart
+       wait ends. There the design itself carries the acknowledged access
+       out a second time.
 
-Line and branch coverage of the eleven runs is 100% (1,096 lines, 494
-branches), with no exclusion, and the runs took 12.4 s of simulation together in the
-sign-off bench check at commit 5a12764.
+Line and branch coverage of the twelve runs is 100% (1,096 lines, 494
+branches), with no exclusion, and the runs took 13.0 s of simulation
+together in the sign-off bench check of the commit that added
+``slow_clock``.
+
+A requester that keeps ``reg_req`` high for four or more ``reg_clk`` cycles
+after ``rst_n`` ends, following an acknowledge that came before ``rst_n``,
+has its write carried out a second time after the ``clk`` side's restart
+wait. In a scratch run at the stated clocks a LAMBDA write then survived the
+reset. The interface document bounds the requester's response instead of
+the design guarding against it, and this stays a listed weakness of the
+register port. The bench does not drive such a requester.
 
 RTL freeze
 ----------

@@ -84,3 +84,7 @@ fails = "bench:run/test=framing,seed=9"
 [[fault]]
 patch = "tests/faults/register_fields_reset.patch"
 fails = "bench:run/test=reset_transfer,seed=8"
+
+[[fault]]
+patch = "tests/faults/busy_level_ignored.patch"
+fails = "bench:run/test=slow_clock,seed=12,clk_period_ns=10"

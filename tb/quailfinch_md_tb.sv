@@ -87,7 +87,8 @@ module quailfinch_md_tb;
     int period_ps;
     int high_ps;
     clk = 1'b0;
-    if ($value$plusargs("period_ns=%f", period_ns) == 0)
+    // a run may set its own clk period, which then wins over the one the sign-off appends
+    if ($value$plusargs("clk_period_ns=%f", period_ns) == 0 && $value$plusargs("period_ns=%f", period_ns) == 0)
       period_ns = 0.645;
     period_ps = int'(period_ns * 1000.0);
     high_ps = period_ps / 2;
@@ -130,6 +131,7 @@ module quailfinch_md_tb;
   longint core_fall_cycle = -1000;
   longint core_rise_cycle = -1000;
   realtime core_fall_time = -1000.0;
+  realtime core_rise_time = -1000.0;
   bit core_flush_pending = 0;
   bit register_reset_low = 0;
   longint register_fall_cycle = -1000;
@@ -581,8 +583,10 @@ module quailfinch_md_tb;
         if (reg_ack === 1'b1 && last_ack && last_read && reg_rdata !== last_rdata)
           fail($sformatf("reg_rdata changed from %h to %h while reg_ack was 1", last_rdata, reg_rdata));
       end
-      if (reg_ack === 1'b1 && !last_ack && core_reset_low && $realtime - REGISTER_PERIOD_NS > core_fall_time + RESET_REACH * period_ns)
-        fail("reg_ack rose while rst_n was asserted");
+      // An acknowledge that the clk side raised before rst_n reached it may still
+      // cross its synchronizer, and shows here at most three reg_clk edges later.
+      if (reg_ack === 1'b1 && !last_ack && $realtime > core_fall_time + RESET_REACH * period_ns + 3 * REGISTER_PERIOD_NS && (core_reset_low || $realtime < core_rise_time + 32 * period_ns))
+        fail($sformatf("reg_ack rose %0.3f ns after rst_n fell and %0.3f ns after it rose, within its reset or the 32 clk cycles after it", $realtime - core_fall_time, core_reset_low ? -1.0 : $realtime - core_rise_time));
     end
     last_ack = reg_ack === 1'b1;
     last_req = reg_req === 1'b1;
@@ -680,9 +684,19 @@ module quailfinch_md_tb;
         return access.done_reset_count == core_reset_count ? 0 : 1;
       if (access.ack_time < access.core_reset_time)
         return 1;
-      if (access.raise_time >= access.core_reset_time)
+      if (access.raise_time >= access.core_reset_time + take_window())
         return 2;
       return 3;
+    endfunction
+
+    // A request is taken no earlier than two reg_clk and two clk edges after it
+    // is raised, and rst_n stops the clk side from the fourth clk edge after its
+    // fall. With a slow clk, a request raised just after the fall can still be
+    // taken first. The window keeps one clk period of margin.
+    function real take_window();
+      real window;
+      window = 2 * period_ns - 2 * REGISTER_PERIOD_NS;
+      return window > 0.0 ? window : 0.0;
     endfunction
 
     task wait_register_done(register_access access);
@@ -741,7 +755,8 @@ module quailfinch_md_tb;
         last_write_note = $sformatf(" (write of %h met by rst_n: raised %0.3f ns, rst_n fell %0.3f ns, reg_ack seen at %0.3f ns, outcome %0d)", access.wdata, access.raise_time, access.core_reset_time, access.ack_time, outcome);
       else
         last_write_note = $sformatf(" (write of %h raised %0.3f ns, done before rst_n %0d)", access.wdata, access.raise_time, access.done_reset_count != core_reset_count);
-      if (outcome == 0 || outcome == 2)
+      // the cost table keeps its contents through rst_n, so a write lands whichever way it met the reset
+      if (outcome == 0 || outcome == 2 || access.address[11:8] == COST_TABLE_ADDR[11:8])
         mirror_write(access.address, access.wdata);
       else if (outcome == 3)
         settle_register(access.address, mirror_value(access.address), written, "write met by rst_n");
@@ -1138,6 +1153,7 @@ module quailfinch_md_tb;
       rst_n = 1'b1;
       core_reset_low = 0;
       core_rise_cycle = cycle;
+      core_rise_time = $realtime;
       framing_hold = 0;
     endtask
 
@@ -1175,6 +1191,7 @@ module quailfinch_md_tb;
     endtask
 
     task power_up(bit random_start);
+      longint first;
       mirror_reset();
       for (int q = 0; q < 256; q++)
         mirror_table_known[q] = 0;
@@ -1210,10 +1227,13 @@ module quailfinch_md_tb;
         reg_rst_n = 1'b0;
         core_reset_low = 1;
         register_reset_low = 1;
+        first = cycle;
         repeat (12)
           @(posedge reg_clk);
         @(negedge reg_clk);
         register_reset_end();
+        while (cycle < first + 12)
+          @(posedge clk);
         @(negedge clk);
         core_reset_end();
       end
@@ -1792,6 +1812,184 @@ module quailfinch_md_tb;
       finish_run();
     endtask
 
+    // an access that only reg_rst_n may cut must be acknowledged
+    task wait_acknowledged(register_access access, string what);
+      realtime limit;
+      limit = $realtime + 100 * REGISTER_PERIOD_NS + 100 * period_ns;
+      while (!access.done && $realtime < limit)
+        @(negedge reg_clk);
+      if (!access.done) begin
+        fail($sformatf("%s to %03h raised at %0.3f ns was not acknowledged", what, access.address, access.raise_time));
+        finish_run();
+      end
+      if (access.aborted)
+        fail($sformatf("%s to %03h was cut although no reset met it", what, access.address));
+    endtask
+
+    // The follow-up request is raised in the first reg_clk cycle after
+    // reg_rst_n, while the clk side may still hold the cut access. It must be
+    // carried out with its own fields once the clk side reports itself idle.
+    task cut_with_follow(bit cut_write, bit [11:0] cut_address, bit follow_write, bit [11:0] follow_address, int edges);
+      register_access access;
+      register_access follow;
+      bit [31:0] data;
+      data = 32'(rng.next());
+      if (field_value(cut_address, data) == mirror_value(cut_address))
+        data[1] = !data[1];
+      access = start_access(cut_write, cut_address, data);
+      while (!access.raised)
+        @(negedge reg_clk);
+      repeat (edges)
+        @(posedge reg_clk);
+      #(0.001 * rng.below(int'(REGISTER_PERIOD_NS * 1000.0) - 1));
+      pulse_register_reset(REGISTER_RESET_CYCLES);
+      data = 32'(rng.next());
+      if (field_value(follow_address, data) == mirror_value(follow_address))
+        data[2] = !data[2];
+      follow = start_access(follow_write, follow_address, data);
+      wait_acknowledged(follow, "the request after reg_rst_n");
+      if (cut_write)
+        finish_write(access);
+      else
+        finish_check(access);
+      if (follow_write)
+        finish_write(follow);
+      else
+        finish_check(follow);
+      register_check(follow_address);
+      register_check(cut_address);
+    endtask
+
+    // clk slower than reg_clk: the busy report and both resets in mid-access
+    task test_slow_clock();
+      register_access access;
+      register_access follow;
+      realtime started;
+      int length;
+      int clk_length;
+      int entry;
+      int other;
+      bit write;
+      bit [11:0] address;
+      if (period_ns <= REGISTER_PERIOD_NS)
+        fail($sformatf("bench: clk period %0.3f ns is not longer than the reg_clk period", period_ns));
+      power_up(0);
+      choose_cost_table();
+      entry = rng.between(1, 255);
+      other = rng.between(1, 255);
+      while (other == entry)
+        other = rng.between(1, 255);
+
+      // plain traffic at this ratio; table words with bit 31 set never equal a register
+      register_write(COST_TABLE_ADDR + 12'(entry), 32'(rng.next()) | 32'h80000000);
+      register_write(COST_TABLE_ADDR + 12'(other), 32'(rng.next()) | 32'h80000000);
+      register_write(SIGN_BIAS_ADDR, 32'(rng.between(1, 6)));
+      register_write(LEAD_LIMIT_ADDR, 32'(rng.between(100, 1023)));
+      for (int s = 0; s < 8; s++)
+        register_write(LAMBDA_ADDR + 12'(s), 32'(rng.between(1, 65535)));
+      for (int i = 0; i < 20; i++)
+        register_write(PROB_ADDR + 12'(i), 32'(rng.between(1, 255)));
+      check_registers();
+
+      // length of an undisturbed table access in reg_clk cycles
+      started = $realtime;
+      register_check(COST_TABLE_ADDR + 12'(entry));
+      length = int'(($realtime - started) / REGISTER_PERIOD_NS) + 2;
+      $display("a table read takes %0d reg_clk cycles with clk at %0.3f ns", length - 2, period_ns);
+
+      // reg_rst_n at each reg_clk edge of a table access, with another request behind it
+      for (int k = 0; k <= length; k++) begin
+        case (k % 4)
+          0: cut_with_follow(1, COST_TABLE_ADDR + 12'(entry), 1, COST_TABLE_ADDR + 12'(other), k);
+          1: cut_with_follow(0, COST_TABLE_ADDR + 12'(entry), 0, LAMBDA_ADDR + 12'(k % 8), k);
+          2: cut_with_follow(1, COST_TABLE_ADDR + 12'(entry), 0, LAMBDA_ADDR + 12'(k % 8), k);
+          default: cut_with_follow(0, COST_TABLE_ADDR + 12'(entry), 1, COST_TABLE_ADDR + 12'(other), k);
+        endcase
+        if (k % 8 == 7)
+          check_registers();
+      end
+      check_registers();
+
+      // rst_n at each clk edge of a transfer, and a read in the first reg_clk cycle after it
+      clk_length = int'(length * REGISTER_PERIOD_NS / period_ns) + 2;
+      for (int k = 0; k <= clk_length; k++) begin
+        write = k % 3 != 1;
+        if (k % 2 == 0)
+          access = start_access(write, LAMBDA_ADDR + 12'(k % 8), 32'(rng.between(1, 65535)));
+        else
+          access = start_access(write, COST_TABLE_ADDR + 12'(entry), 32'(rng.next()) | 32'h80000000);
+        address = access.address;
+        while (!access.raised)
+          @(negedge clk);
+        wait_clk(k);
+        #(0.001 * rng.below(int'(period_ns * 1000.0) - 1));
+        pulse_core_reset(CORE_RESET_CYCLES);
+        follow = start_access(0, LEAD_LIMIT_ADDR, 0);
+        if (write)
+          finish_write(access);
+        else
+          finish_check(access);
+        finish_check(follow);
+        register_check(address);
+      end
+
+      // requests raised during rst_n wait for it, and reg_rst_n cuts one during the clk side's restart wait
+      for (int k = 0; k < 16; k++) begin
+        address = LAMBDA_ADDR + 12'(k % 8);
+        core_reset_begin();
+        access = start_access(1, address, 32'(rng.between(1, 65535)));
+        while (!access.raised)
+          @(negedge reg_clk);
+        repeat (CORE_RESET_CYCLES)
+          @(posedge clk);
+        @(negedge clk);
+        core_reset_end();
+        if (k > 0) begin
+          #(2.5 * k * period_ns + 0.001 * rng.below(int'(period_ns * 1000.0)));
+          pulse_register_reset(REGISTER_RESET_CYCLES);
+        end
+        finish_write(access);
+        if (k % 4 == 0)
+          check_registers();
+        else
+          register_check(address);
+      end
+
+      // both resets together at their minimum lengths, in mid-access; the write leaves no trace
+      for (int k = 0; k < 6; k++) begin
+        address = LAMBDA_ADDR + 12'(k % 8);
+        access = start_access(1, address, 32'(rng.between(1, 65535)));
+        while (!access.raised)
+          @(negedge reg_clk);
+        #(0.001 * rng.below(int'(6.0 * period_ns * 1000.0)));
+        register_reset_begin();
+        core_reset_begin();
+        fork
+          begin
+            repeat (CORE_RESET_CYCLES)
+              @(posedge clk);
+            @(negedge clk);
+            core_reset_end();
+          end
+          begin
+            repeat (REGISTER_RESET_CYCLES)
+              @(posedge reg_clk);
+            @(negedge reg_clk);
+            register_reset_end();
+          end
+        join
+        follow = start_access(0, LEAD_LIMIT_ADDR, 0);
+        wait_register_done(access);
+        finish_check(follow);
+        register_check(address);
+      end
+      check_registers();
+      register_check(COST_TABLE_ADDR + 12'(entry));
+      register_check(COST_TABLE_ADDR + 12'(other));
+      check_status();
+      finish_run();
+    endtask
+
     function int access_cycles(register_access access);
       return int'((access.ack_time - access.raise_time) / REGISTER_PERIOD_NS);
     endfunction
@@ -2232,6 +2430,7 @@ module quailfinch_md_tb;
       "framing": bench.test_framing();
       "tiles": bench.test_tiles();
       "golden": bench.test_golden();
+      "slow_clock": bench.test_slow_clock();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         bench.finish_run();
