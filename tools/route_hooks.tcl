@@ -18,3 +18,9 @@ proc repair_on_extracted_wires {rules report setup_margin hold_margin} {
     -extract_args [list -ext_model_file $rules] -design_args -case_ports -route_args [list -output_drc $report]
   return [finish_route]
 }
+
+# timing repair of the tree and global-route stages: hold is mended only at ends that miss it, because the
+# default keeps slack in hand at ends that already meet hold, which padded over 10,000 paths (run 015)
+proc repair_timing_at_misses {} {
+  repair_timing -hold_missed_only
+}
