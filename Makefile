@@ -72,18 +72,21 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/image.tcl
 	$(call run_stage,picture,$(FLOW_DIR)/final_image.log,FLOW_DEF=$(FLOW_DIR)/final.def FLOW_IMAGE=$@ $(DRAW) flow/image.tcl)
 
 # clock trees, the SRAM clock branch and repair at both corners
-$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.odb $(CONSTRAINTS) $(LAYOUT_SETUP) flow/cts.tcl FORCE
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.odb $(CONSTRAINTS) $(LAYOUT_SETUP) flow/cts.tcl tools/route_hooks.tcl FORCE
 	$(stamp)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp
-	$(call run_stage,clock tree,$(FLOW_DIR)/cts.log,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/cts.tcl)
+	$(call run_stage,clock tree,$(FLOW_DIR)/cts.log,FLOW_BUILD=$(FLOW_DIR) \
+	  FLOW_ROUTE_HOOKS=tools/route_hooks.tcl $(LAYOUT) flow/cts.tcl)
 
 # global route and its repair
-$(FLOW_DIR)/groute.stamp: $(FLOW_DIR)/cts.odb $(CONSTRAINTS) $(LAYOUT_SETUP) flow/groute.tcl flow/scan.tcl flow/ports.tcl FORCE
+$(FLOW_DIR)/groute.stamp: $(FLOW_DIR)/cts.odb $(CONSTRAINTS) $(LAYOUT_SETUP) flow/groute.tcl flow/scan.tcl flow/ports.tcl \
+  tools/route_hooks.tcl FORCE
 	$(stamp)
 
 $(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.stamp
-	$(call run_stage,global route,$(FLOW_DIR)/groute.log,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) flow/groute.tcl)
+	$(call run_stage,global route,$(FLOW_DIR)/groute.log,FLOW_BUILD=$(FLOW_DIR) \
+	  FLOW_ROUTE_HOOKS=tools/route_hooks.tcl $(LAYOUT) flow/groute.tcl)
 
 # detailed route
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/groute.odb $(CONSTRAINTS) $(LAYOUT_SETUP) flow/route.tcl tools/route_hooks.tcl FORCE
@@ -144,3 +147,4 @@ include tools/equiv.mk
 include scripts/checks.mk
 include scripts/ci.mk
 include scripts/signoff.mk
+include tools/analysis.mk

@@ -35,15 +35,17 @@ proc remove_needless_hold_buffers {} {
 
 # repair on the global routes
 # Wires that the routes lengthened are repaired at both corners, and only the nets that changed are routed again.
-# The second round mends the nets that the first one's routes led round crowded places.
+# The second round mends the nets that the first one's routes led round crowded places. Hold is mended only where
+# it is missed.
 bar_slvt
+source $::env(FLOW_ROUTE_HOOKS)
 source flow/scan.tcl
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   remove_needless_hold_buffers
   size_scan_enable_tree
   repair_design -case_ports
-  repair_timing
+  repair_timing_at_misses
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing

@@ -69,7 +69,7 @@ proc first_stage {inst domain domains} {
 
 # order flops along a strip: sub-columns of about 5 um, up and down in turn, so the chain starts and ends at the
 # south edge where the scan pins are
-proc strip_order {flops} {
+proc snake_order {flops} {
   if {![llength $flops]} { return {} }
   set flops [lsort -real -index 1 $flops]
   set left [lindex $flops 0 1]
@@ -85,6 +85,29 @@ proc strip_order {flops} {
     set members [lsort -real -index 2 $members]
     if {$column % 2} { set members [lreverse $members] }
     lappend ordered {*}$members
+  }
+  return $ordered
+}
+
+# The flops of one clock gate, or of the free clock, follow each other, and the gates in turn from west to east.
+# A shift hop from one gate's subtree to another's meets a clock skew of up to 40 ps at FF, and such hops carried
+# most of the hold buffers of run 013 (run 015).
+proc strip_order {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [[[lindex $flop 0] findITerm CLK] getNet] $flop
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set x 0.0
+    foreach flop $members {
+      set x [expr {$x + [lindex $flop 1] / [llength $members]}]
+    }
+    lappend centres [list $net $x]
+  }
+  set ordered {}
+  foreach entry [lsort -real -index 1 $centres] {
+    lappend ordered {*}[snake_order [dict get $groups [lindex $entry 0]]]
   }
   return $ordered
 }
