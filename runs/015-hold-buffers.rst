@@ -134,11 +134,18 @@ route stage's repair. The entry check now reads the constraints again after
 the estimate, as the route stage already did after extraction. B was routed
 past the old check.
 
+The committed flow, with the new entry check, rebuilt B from its global
+routes (entry: -7.1 ps of setup, +0.2 ps of hold). Its routed layout has
+the same 103,731 cells, 17,027.6 um2 and 1,762 hold buffers, and the flow's
+extraction reads +9.0 ps of setup at SS and +2.1 ps of hold at FF. The
+project's checks pass on it but for the bus hops (3,961 over 160 um, the
+longest 418.4 um, as listed). This is the layout that the flow now builds.
+
 The 1,694 buffers on port paths remain, nearly all on ``pred_data``
 (1,606 in A), where the reference of the input delay lies on another
 branch. They are listed as a cause to mend with the clock structure of the
 west pin registers.
 
-Not run: the whole sign-off and the project's checks on A and B, whose
-layouts were not kept as the flow's layout; the scan shift simulation on
-B's chains.
+Not run: the whole sign-off of either layout. The project's checks ran on
+B as rebuilt by the committed flow, the scan shift through all 16
+reordered chains included.
