@@ -550,7 +550,10 @@ at SS (runs 011 and 012). The route stage therefore measures every port
 register on its extraction and gives each leaf whose port registers come
 more than 22 ps early one delay cell in front of those registers alone
 (eleven cells for 29 registers on the layout of run 013), and the repair
-that follows keeps 2 ps of hold. Clock gates are instantiated per
+that follows keeps 2 ps of hold. The repair of the tree and global-route
+stages mends hold only at ends that miss it, and leaves ends that meet hold
+as they are, which kept 1,762 hold buffers in the routed layout of run 015
+against 14,725 in run 013. Clock gates are instantiated per
 pipeline group, enabled by the beat valid, with their test enable on
 ``scan_en``. Gated registers carry no reset.
 
@@ -569,7 +572,12 @@ columns of cuts. Sign-off read a static drop of 2.42% on VDD and 1.58% on
 VSS on run 011's layout (run 012).
 
 There are 16 scan chains, 15 on ``clk`` and one on ``reg_clk``. No chain
-mixes clocks or ends on a synchronizer's first stage. The scan outputs are
+mixes clocks or ends on a synchronizer's first stage. Each ``clk`` chain
+takes a vertical strip of the flops, and within a strip the flops of one
+clock gate follow each other, so that a shift hop crosses from one gate's
+subtree to another's about once a gate. Subtrees differ by up to 40 ps at
+FF, and the hops that crossed them carried 9,430 hold buffers in run 013
+and 49 in run 015. The scan outputs are
 gated by ``scan_en``, so they are 0 in ``func``. Flops use synchronous
 resets behind ``reset_sync``, because the kit's scan flops have no
 asynchronous reset. Synthesis uses LVT, RVT and SLVT, with SLVT kept to at
