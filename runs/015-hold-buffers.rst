@@ -139,7 +139,12 @@ routes (entry: -7.1 ps of setup, +0.2 ps of hold). Its routed layout has
 the same 103,731 cells, 17,027.6 um2 and 1,762 hold buffers, and the flow's
 extraction reads +9.0 ps of setup at SS and +2.1 ps of hold at FF. The
 project's checks pass on it but for the bus hops (3,961 over 160 um, the
-longest 418.4 um, as listed). This is the layout that the flow now builds.
+longest 418.4 um, as listed). This is the layout that the flow now builds:
+the committed flow run from synthesis at 8 threads gave the same final DEF
+and netlist byte for byte, and ``make handoff`` wrote every view from it
+(views slow: setup +9.0 ps, hold +6.3 ps; views fast: hold -0.9 ps
+without the drivers of the constraints, as ``doc/integration.rst``
+explains for the west inputs).
 
 The 1,694 buffers on port paths remain, nearly all on ``pred_data``
 (1,606 in A), where the reference of the input delay lies on another

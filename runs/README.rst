@@ -3,7 +3,11 @@ Runs
 
 Each row is one run of the flow at full size, from a clean build of the
 commit named. Slacks are at the slow corner in mode ``func`` unless the
-record says otherwise. The records below the table give the cause and the
+record says otherwise. The cell area counts the standard cells without
+taps and fill, as the sign-off's size check does, and the cells column
+counts the same cells. Where a run's database was not kept, its commit was
+built again at 4 threads and measured (marked rebuilt); the rebuilt cell
+count equals the run's own. The records below the table give the cause and the
 fix of every run that decided something.
 
 .. list-table::
@@ -18,6 +22,7 @@ fix of every run that decided something.
      - overflow
      - router DRC
      - cell area (um2)
+     - cells
    * - 001
      - 61f8f84
      - synthesis
@@ -26,7 +31,8 @@ fix of every run that decided something.
      - 
      - 
      - 
-     - 12,133
+     - 12,133 (synthesis)
+     - 86,974 (synthesis)
    * - 002
      - 6ba9a28
      - placement, global route
@@ -35,8 +41,8 @@ fix of every run that decided something.
      - not run
      - 53% of the die over capacity
      - not run
-     - 15,109 (after scan swap)
-
+     - 15,109 (after the scan swap)
+     - 100,615 (placed)
    * - 003
      - 3b13e47
      - detailed routing, whole sign-off
@@ -45,7 +51,9 @@ fix of every run that decided something.
      - met (sign-off, every corner)
      - 16% of the die over 115%
      - 47
-     - see record
+     - not measured: the layout was not kept, and its stages after
+       placement ran from scripts that landed with run 004
+     - 
    * - 004
      - 3b13e47 and the layout scripts of this landing
      - GDS
@@ -54,7 +62,8 @@ fix of every run that decided something.
      - not judged
      - 27% of the die over 115%
      - 0
-     - see record
+     - 17,784.3 (rebuilt at 2e1061f)
+     - 115,239 with 197 ties (115,042 without)
    * - 005
      - d01dca4
      - GDS, whole sign-off
@@ -63,7 +72,8 @@ fix of every run that decided something.
      - met (sign-off, every mode and corner)
      - 27% of the die over 115%, up to 123%
      - 0 (DRC passes on the windows drawn)
-     - 117,450 cells
+     - 18,166.6 (rebuilt)
+     - 117,647 with 197 ties (117,450 without)
    * - 006
      - b017484 with scratch floorplans A to D
      - global route (stopped)
@@ -72,6 +82,7 @@ fix of every run that decided something.
      - 
      - 33 to 35% over 115%, up to 151%; 18 to 40 gcell edges short
      - not run
+     - not measured (scratch floorplans)
      - 
    * - 007
      - 9c34c94
@@ -81,7 +92,8 @@ fix of every run that decided something.
      - +1.3 (sign-off)
      - as run 005
      - 0
-     - 117,452 cells
+     - 18,166.7 (rebuilt)
+     - 117,649 with 197 ties (117,452 without)
    * - 008
      - 542a634 with a scratch grid
      - placement (stopped)
@@ -90,6 +102,7 @@ fix of every run that decided something.
      - 
      - 
      - not run
+     - not measured (scratch grid)
      - 
    * - 009
      - 23d1473 with a scratch grid
@@ -99,6 +112,7 @@ fix of every run that decided something.
      - +0.1 (flow's extraction)
      - 27% over 115%, up to 136%
      - 0
+     - not measured (scratch grid)
      - 
    * - 010
      - bbdf7df
@@ -108,7 +122,8 @@ fix of every run that decided something.
      - +1.35 (sign-off)
      - 27.0% over 100%, up to 130%
      - 0
-     - 123,114 cells
+     - 18,564.7 (rebuilt)
+     - 123,311 with 197 ties (123,114 without)
    * - 011
      - ab2cfeb
      - GDS, sign-off slack check (func reports only)
@@ -117,7 +132,8 @@ fix of every run that decided something.
      - +1.35 (sign-off's func FF report)
      - as run 010
      - 0
-     - 122,977 cells
+     - 18,552.0
+     - 123,174 with 197 ties (122,977 without)
    * - 012
      - 65f9a2f, fresh clone (layout identical to run 011)
      - GDS, whole sign-off (see record)
@@ -126,7 +142,8 @@ fix of every run that decided something.
      - +1.35 (sign-off, FF)
      - as run 010
      - 0
-     - 123,174 cells with 197 ties
+     - 18,552.0
+     - 123,174 with 197 ties
    * - 013
      - 140565f, and a fresh clone of it (identical layout)
      - GDS, whole sign-off (see record)
@@ -135,7 +152,38 @@ fix of every run that decided something.
      - +1.1 (sign-off, FF)
      - as run 010
      - 0
-     - 123,192 cells with 197 ties
+     - 18,553.1
+     - 123,192 with 197 ties
+   * - 014
+     - 6f92e0a with scratch placements A and B
+     - placement (stopped)
+     - +16.7 (B, placed)
+     - 0 (B, placed)
+     - 
+     - 
+     - not run
+     - not measured (scratch placement)
+     - 
+   * - 015
+     - cfd688c, whose flow rebuilt the same layout from scratch at 8 threads
+     - GDS, hand-off views
+     - +9.0 (flow's extraction)
+     - 0
+     - +2.1 (flow's extraction, FF)
+     - as run 010
+     - 0
+     - 17,027.6
+     - 103,731 with 197 ties
+   * - 016
+     - c61e4cd, 7a78265 and 765c5b5 on branch ``stations``
+     - detailed routing, final database
+     - -0.5 (flow's extraction)
+     - -0.8
+     - -2.6 (flow's extraction, FF)
+     - 19.9% of the die over 100%, up to 120%
+     - 0
+     - 18,053.9
+     - 108,616 with 197 ties
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run
 with ``--record``; the sign-off command wrote it (run 013), and its record
@@ -173,3 +221,12 @@ Records
   registers that came early on extracted wires, the directed cases and
   planted faults of the second review round, and the whole sign-off of the
   new layout.
+- ``014-ring-demand-planned-bus.rst``: the tracks and wires over the ring
+  rows on run 013's routes (tables in ``014-demand.rst``), the parts of
+  each long hop, and bus registers held at their bits' heights, stopped at
+  placement.
+- ``015-hold-buffers.rst``: the hold buffers by path class, and the repair
+  and scan order that took them from 14,725 to 1,762.
+- ``016-ring-two-columns.rst``: bus stations every two columns with the
+  bus registers at their bits' heights, reviewed as an architecture change;
+  431 routed hops over 160 um, not adopted because of the east pin timing.
