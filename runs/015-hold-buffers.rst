@@ -144,13 +144,18 @@ the committed flow run from synthesis at 8 threads gave the same final DEF
 and netlist byte for byte, and ``make handoff`` wrote every view from it
 (views slow: setup +9.0 ps, hold +6.3 ps; views fast: hold -0.9 ps
 without the drivers of the constraints, as ``doc/integration.rst``
-explains for the west inputs).
+explains for the west inputs). The sign-off command's slack check alone
+passed on it (``--only slack``, 36 of 36 items, 49 min at 4 jobs), with
+setup +9.4 ps and hold +1.8 ps, estimates on the typical-only SRAM views::
+
+    PASS  slack        36 of 36 items passed, 2926 s
+    figures: period_ns=0.645 setup_slack_ns=0.009387 hold_slack_ns=0.001785
 
 The 1,694 buffers on port paths remain, nearly all on ``pred_data``
 (1,606 in A), where the reference of the input delay lies on another
 branch. They are listed as a cause to mend with the clock structure of the
 west pin registers.
 
-Not run: the whole sign-off of either layout. The project's checks ran on
-B as rebuilt by the committed flow, the scan shift through all 16
-reordered chains included.
+Not run: the whole sign-off of either layout, beyond the slack check
+above. The project's checks ran on B as rebuilt by the committed flow, the
+scan shift through all 16 reordered chains included.
