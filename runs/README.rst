@@ -184,6 +184,16 @@ fix of every run that decided something.
      - 0
      - 18,053.9
      - 108,616 with 197 ties
+   * - 017
+     - 94a6c8f, fresh clone, ``make signoff`` (layout identical to run 013)
+     - GDS, whole sign-off, project's checks
+     - +8.7 (sign-off, func SS)
+     - 0 (sign-off)
+     - +1.1 (sign-off, FF)
+     - as run 010
+     - 0
+     - 18,553.1
+     - 123,192 with 197 ties
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run
 with ``--record``; the sign-off command wrote it (run 013), and its record
@@ -230,3 +240,5 @@ Records
 - ``016-ring-two-columns.rst``: bus stations every two columns with the
   bus registers at their bits' heights, reviewed as an architecture change;
   431 routed hops over 160 um, not adopted because of the east pin timing.
+- ``017-make-signoff.rst``: ``make signoff`` as one command from a fresh
+  clone, ``SIGNOFF PASS`` on run 013's layout, with the bus hops listed.
