@@ -21,7 +21,11 @@ the design review on branch ``stations``. The two of high severity were
 that the stations alone would not hold the hops, and that the hops after
 the ring were not budgeted.
 
-The work stands on branch ``stations`` of this repository:
+The work was made on branch ``stations``. Its whole difference to the main
+line is kept as ``016-ring-two-columns.patch`` (written by ``git diff``
+between the two), which applies to the commit that adds it and rebuilds
+this layout with ``FLOW_ROUTE_ANYWAY=1`` past the route stage's entry
+check. Its parts:
 
 - c61e4cd puts a station in channels 2, 4, 6 and 8 of every ring row, so a
   hop crosses two macros (about 91 um). Each station registers the read
