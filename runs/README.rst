@@ -175,7 +175,7 @@ fix of every run that decided something.
      - 17,027.6
      - 103,731 with 197 ties
    * - 016
-     - c61e4cd, 7a78265 and 765c5b5 on branch ``stations``
+     - 65cea74 with ``016-ring-two-columns.patch`` applied
      - detailed routing, final database
      - -0.5 (flow's extraction)
      - -0.8
