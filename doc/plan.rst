@@ -115,46 +115,47 @@ at each step, counted from its transfer at the west pins (edge 1).
 
    * - step
      - edge
-   * - west pin register, write command for columns 0 to 2
+   * - west pin register, write command for columns 0 and 1
      - 1
-   * - write into the macro (columns 0-2, 3-5, 6-8, 9)
-     - 2 to 5
+   * - write into the macro (columns 0-1, 2-3, 4-5, 6-7, 8-9)
+     - 2 to 6
    * - read command issued, one beat behind the write
      - 2
-   * - SRAM read (columns 0-2, 3-5, 6-8, 9)
-     - 3 to 6
-   * - read data at the row end (stations in channels 3, 6, 9 and the row end)
-     - 7
+   * - SRAM read (columns 0-1, 2-3, 4-5, 6-7, 8-9)
+     - 3 to 7
+   * - read data at the row end (stations in channels 2, 4, 6, 8 and the
+       row end)
+     - 8
    * - drop to the distortion engine (two stations), source word aligned
-     - 9
-   * - compound average
      - 10
-   * - difference
+   * - compound average
      - 11
-   * - Hadamard, first pass
+   * - difference
      - 12
-   * - Hadamard, second pass
+   * - Hadamard, first pass
      - 13
-   * - absolute values, first sum
+   * - Hadamard, second pass
      - 14
-   * - 4x4 SATD
+   * - absolute values, first sum
      - 15
-   * - node sum
+   * - 4x4 SATD
      - 16
-   * - costs under every left neighbor
+   * - node sum
      - 17
-   * - best per left neighbor
+   * - costs under every left neighbor
      - 18
-   * - left select, record formed
+   * - best per left neighbor
      - 19
-   * - record buffer bypass register
+   * - left select, record formed
      - 20
-   * - egress station
+   * - record buffer bypass register
      - 21
-   * - east pin register
+   * - egress station
      - 22
+   * - east pin register
+     - 23
 
-The budget is 24 cycles, so two remain. The table holds in flow-through,
+The budget is 24 cycles, so one remains. The table holds in flow-through,
 with the source ahead and no east backpressure. After a stall the writes
 lead the reads, and the extra lead drains only in the west stream's idle
 cycles, unless ``LEAD_LIMIT`` is set low. A record that goes through the
@@ -180,7 +181,8 @@ a cycle, and never both to one macro in the same cycle. The write has
 priority, because it comes from the pin register and cannot wait. Write
 data, write commands and read commands travel east along each reference's
 row through the same bus stations, so their order at every macro is the
-order of issue. The stations stand in channels 3, 6 and 9. Read data joins
+order of issue. The stations stand in channels 2, 4, 6 and 8, so each
+serves the two columns of one slot. Read data joins
 the same eastward flow in its own column's channel, where a tap ORs the
 macro's output, gated by the column's registered read enable, into the
 row's one 256-bit read bus. Every column returns its data at the same edge:
@@ -190,7 +192,7 @@ over every macro only the write bus, the read bus and the commands cross,
 about 540 of the 731 M6 tracks. The scheduler keeps its own state
 registers, and the ring's west end has a copy of the command registers,
 loaded from the same next state, so the scheduler can sit in the south band
-while the copy stands beside columns 0 to 2. In flow-through a read trails its
+while the copy stands beside columns 0 and 1. In flow-through a read trails its
 write by one beat and always falls in the other bank. After a pause in
 either stream the read waits at most one cycle to restore that parity.
 
@@ -224,7 +226,7 @@ flow-through, and the source gains 128 cycles of slack. The write of word
 has been issued, which matters only after a stall of the prediction stream.
 A source write takes a cycle in which the read is in the other bank or
 absent. The source read command is delayed in a short pipeline so that its
-data, after the read stations, reaches the distortion engine at edge 9
+data, after the read stations, reaches the distortion engine at edge 10
 beside the predictions.
 
 Each superblock's header is taken from its first source beat and sent to
@@ -236,7 +238,7 @@ Distortion
 ~~~~~~~~~~
 
 ``compound`` forms ``(f + v + 1) >> 1`` for the two pairs, so five
-candidates of 32 pixels leave it at edge 10. ``satd_engine`` takes, for
+candidates of 32 pixels leave it at edge 11. ``satd_engine`` takes, for
 each candidate, the difference against the source, the 4x4 Hadamard
 transform as a horizontal and a vertical pass of butterflies, and the sum
 of the 16 absolute values. At 32 pixels a beat holds two 4x4 blocks a
@@ -343,21 +345,21 @@ synchronous). Pulses last one cycle.
    * - ``beat_valid``, ``beat_pred[767:0]``, ``beat_tag[15:0]``
      - depth_ring
      - compound
-     - beat at edge 9
+     - beat at edge 10
    * - ``beat_src[255:0]``
      - source_buffer
      - compound
-     - source word at edge 9
+     - source word at edge 10
    * - ``node_valid``, ``node_tag[15:0]``, ``node_index[5:0]``,
        ``node_satd[119:0]``
      - node_sums
      - cost_unit
-     - node distortion at edge 16, candidate ``c`` in bits
+     - node distortion at edge 17, candidate ``c`` in bits
        ``24c + 23`` down to ``24c``
    * - ``rec_valid``, ``rec_data[63:0]``
      - cost_unit
      - record_buffer
-     - record at edge 19
+     - record at edge 20
    * - ``out_valid``, ``out_data[63:0]``, ``out_ready``
      - record_buffer
      - egress
@@ -470,13 +472,16 @@ gives the figures of the first synthesis.
 - Three rows of ten ring macros lie along the north edge, last at the top,
   then golden, then altref. They are unrotated, with their pins to the
   west, and each column has a channel on its pin side for the AND-OR and
-  driver cells: 8 um wide, and 16 um in channels 3, 6 and 9, which hold the
-  bus stations. A row is 10 x 33.25 + 7 x 8 + 3 x 16 = 436.5 um long.
+  driver cells: 8 um wide, and 16 um in channels 2, 4, 6 and 8, which hold
+  the bus stations. A row is 10 x 33.25 + 6 x 8 + 4 x 16 = 444.5 um long.
   Column ``c`` holds slot ``c div 2``, bank ``c mod 2``.
-- The channels 3, 6 and 9 are centred at x = 131.8, 263.5 and 395.3 um from
-  the row's west end. Every hop from the west pins to a station, from
-  station to station and from the last station to the row end crosses three
-  macros at most, about 132 um, against the 160 um limit.
+- The channels 2, 4, 6 and 8 are centred at x = 90.5, 181.0, 271.5 and
+  362.0 um from the row's west end. Every hop from the west pins to a
+  station, from station to station and from the last station to the row
+  end crosses two macros at most, about 91 um, against the 160 um limit.
+  The 69 um left over takes the spread of a station's registers over its
+  channel and the detours of repair and routing, which reached 80 um on
+  hops three macros long (run 014).
 - The prediction pins sit on the west edge beside their rows. The source and
   header pins sit below them, beside the south band.
 - The south band, about 88 um high, holds the source ingress and the four
@@ -499,11 +504,11 @@ route on M2 to M7, and the grid uses M8 and M9.
 Held placement
 ~~~~~~~~~~~~~~
 
-The 160 um hop limit leaves about 28 um over the 132 um between stations,
+The 160 um hop limit leaves about 69 um over the 91 um between stations,
 so a bus register cannot stand just anywhere. The floorplan holds each
 station's command and read-data registers in a box in its channel, and
 those of the row end in a box east of column 9. The AND-OR tap of each
-column shares the station's box in channels 3, 6 and 9. A box keeps every
+column shares the station's box in channels 2, 4, 6 and 8. A box keeps every
 other cell out and leaves the west side of its channel to the write-bus
 repeaters and the column decode.
 
