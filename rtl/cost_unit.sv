@@ -32,7 +32,7 @@ module cost_unit (
   // the left select and the rate preparation rely on nodes at least two cycles apart
   assert property (@(posedge clk) disable iff (!core_rst_n) node_valid |=> !node_valid);
 
-  // costs under every left alternative, edge 17
+  // costs under every left alternative, edge 18
   logic         cost_valid;
   logic [1:0]   cost_depth;
   logic [5:0]   cost_node;
@@ -66,7 +66,7 @@ module cost_unit (
     end
   end
 
-  // best candidate under every left alternative, edge 18
+  // best candidate under every left alternative, edge 19
   logic [17:0]  alt_winner;
   logic [149:0] alt_winner_cost;
 
@@ -140,7 +140,7 @@ module cost_unit (
     best_cost <= alt_winner_cost;
   end
 
-  // left select, edge 19
+  // left select, edge 20
   logic [54:0] record;
   logic [2:0]  left_code;
   logic        left_valid;

@@ -22,9 +22,9 @@ module depth_ring (
 
   localparam int ROWS = 3;
   localparam int COLUMNS = 10;
-  localparam int GROUPS = 4;
+  localparam int GROUPS = 5;
 
-  // command buses per row, group 0 from the west end and groups 1 to 3 from the stations in channels 3, 6 and 9
+  // command buses per row, group 0 from the west end and groups 1 to 4 from the stations in channels 2, 4, 6 and 8
   logic         bus_wr_valid [ROWS][GROUPS];
   logic [2:0]   bus_wr_slot [ROWS][GROUPS];
   logic         bus_wr_bank [ROWS][GROUPS];
@@ -50,7 +50,7 @@ module depth_ring (
   logic         row_valid;
   logic [15:0]  row_tag;
 
-  // the west end drives columns 0 to 2 of every row
+  // the west end drives columns 0 and 1 of every row
   for (genvar row = 0; row < ROWS; row++) begin : gen_west_bus
     assign bus_wr_valid[row][0] = ring_wr_valid;
     assign bus_wr_slot[row][0] = ring_wr_slot;
@@ -67,7 +67,7 @@ module depth_ring (
   // column decode, column c holds slot c / 2 and bank c % 2
   for (genvar row = 0; row < ROWS; row++) begin : gen_row
     for (genvar column = 0; column < COLUMNS; column++) begin : gen_column
-      localparam int GROUP = column / 3;
+      localparam int GROUP = column / 2;
       localparam logic [2:0] SLOT = 3'(column / 2);
       localparam logic BANK = 1'(column % 2);
 
@@ -120,27 +120,9 @@ module depth_ring (
     .data_out     (tap_data[0][1])
   );
 
-  sram_64x256 u_row0_col2 (
-    .clk   (clk),
-    .ce    (column_ce[0][2]),
-    .we    (column_we[0][2]),
-    .addr  (column_addr[0][2]),
-    .wdata (bus_wr_data[0][0]),
-    .rdata (column_rdata[0][2])
-  );
-
-  ring_tap u_row0_tap2 (
-    .clk          (clk),
-    .core_rst_n   (core_rst_n),
-    .read_hit     (column_read[0][2]),
-    .column_rdata (column_rdata[0][2]),
-    .data_in      (tap_data[0][1]),
-    .data_out     (tap_data[0][2])
-  );
-
   ring_station #(
     .CARRY_TAG (1'b1)
-  ) u_row0_station3 (
+  ) u_row0_station2 (
     .clk          (clk),
     .core_rst_n   (core_rst_n),
     .scan_en      (scan_en),
@@ -154,7 +136,7 @@ module depth_ring (
     .rd_bank_in   (bus_rd_bank[0][0]),
     .rd_addr_in   (bus_rd_addr[0][0]),
     .rd_tag_in    (bus_rd_tag[0][0]),
-    .data_in      (tap_data[0][2]),
+    .data_in      (tap_data[0][1]),
     .wr_valid_out (bus_wr_valid[0][1]),
     .wr_slot_out  (bus_wr_slot[0][1]),
     .wr_bank_out  (bus_wr_bank[0][1]),
@@ -166,6 +148,24 @@ module depth_ring (
     .rd_addr_out  (bus_rd_addr[0][1]),
     .rd_tag_out   (bus_rd_tag[0][1]),
     .data_out     (station_data[0][1])
+  );
+
+  sram_64x256 u_row0_col2 (
+    .clk   (clk),
+    .ce    (column_ce[0][2]),
+    .we    (column_we[0][2]),
+    .addr  (column_addr[0][2]),
+    .wdata (bus_wr_data[0][1]),
+    .rdata (column_rdata[0][2])
+  );
+
+  ring_tap u_row0_tap2 (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .read_hit     (column_read[0][2]),
+    .column_rdata (column_rdata[0][2]),
+    .data_in      (station_data[0][1]),
+    .data_out     (tap_data[0][2])
   );
 
   sram_64x256 u_row0_col3 (
@@ -182,8 +182,38 @@ module depth_ring (
     .core_rst_n   (core_rst_n),
     .read_hit     (column_read[0][3]),
     .column_rdata (column_rdata[0][3]),
-    .data_in      (station_data[0][1]),
+    .data_in      (tap_data[0][2]),
     .data_out     (tap_data[0][3])
+  );
+
+  ring_station #(
+    .CARRY_TAG (1'b1)
+  ) u_row0_station4 (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
+    .wr_valid_in  (bus_wr_valid[0][1]),
+    .wr_slot_in   (bus_wr_slot[0][1]),
+    .wr_bank_in   (bus_wr_bank[0][1]),
+    .wr_addr_in   (bus_wr_addr[0][1]),
+    .wr_data_in   (bus_wr_data[0][1]),
+    .rd_valid_in  (bus_rd_valid[0][1]),
+    .rd_slot_in   (bus_rd_slot[0][1]),
+    .rd_bank_in   (bus_rd_bank[0][1]),
+    .rd_addr_in   (bus_rd_addr[0][1]),
+    .rd_tag_in    (bus_rd_tag[0][1]),
+    .data_in      (tap_data[0][3]),
+    .wr_valid_out (bus_wr_valid[0][2]),
+    .wr_slot_out  (bus_wr_slot[0][2]),
+    .wr_bank_out  (bus_wr_bank[0][2]),
+    .wr_addr_out  (bus_wr_addr[0][2]),
+    .wr_data_out  (bus_wr_data[0][2]),
+    .rd_valid_out (bus_rd_valid[0][2]),
+    .rd_slot_out  (bus_rd_slot[0][2]),
+    .rd_bank_out  (bus_rd_bank[0][2]),
+    .rd_addr_out  (bus_rd_addr[0][2]),
+    .rd_tag_out   (bus_rd_tag[0][2]),
+    .data_out     (station_data[0][2])
   );
 
   sram_64x256 u_row0_col4 (
@@ -191,7 +221,7 @@ module depth_ring (
     .ce    (column_ce[0][4]),
     .we    (column_we[0][4]),
     .addr  (column_addr[0][4]),
-    .wdata (bus_wr_data[0][1]),
+    .wdata (bus_wr_data[0][2]),
     .rdata (column_rdata[0][4])
   );
 
@@ -200,7 +230,7 @@ module depth_ring (
     .core_rst_n   (core_rst_n),
     .read_hit     (column_read[0][4]),
     .column_rdata (column_rdata[0][4]),
-    .data_in      (tap_data[0][3]),
+    .data_in      (station_data[0][2]),
     .data_out     (tap_data[0][4])
   );
 
@@ -209,7 +239,7 @@ module depth_ring (
     .ce    (column_ce[0][5]),
     .we    (column_we[0][5]),
     .addr  (column_addr[0][5]),
-    .wdata (bus_wr_data[0][1]),
+    .wdata (bus_wr_data[0][2]),
     .rdata (column_rdata[0][5])
   );
 
@@ -228,90 +258,6 @@ module depth_ring (
     .clk          (clk),
     .core_rst_n   (core_rst_n),
     .scan_en      (scan_en),
-    .wr_valid_in  (bus_wr_valid[0][1]),
-    .wr_slot_in   (bus_wr_slot[0][1]),
-    .wr_bank_in   (bus_wr_bank[0][1]),
-    .wr_addr_in   (bus_wr_addr[0][1]),
-    .wr_data_in   (bus_wr_data[0][1]),
-    .rd_valid_in  (bus_rd_valid[0][1]),
-    .rd_slot_in   (bus_rd_slot[0][1]),
-    .rd_bank_in   (bus_rd_bank[0][1]),
-    .rd_addr_in   (bus_rd_addr[0][1]),
-    .rd_tag_in    (bus_rd_tag[0][1]),
-    .data_in      (tap_data[0][5]),
-    .wr_valid_out (bus_wr_valid[0][2]),
-    .wr_slot_out  (bus_wr_slot[0][2]),
-    .wr_bank_out  (bus_wr_bank[0][2]),
-    .wr_addr_out  (bus_wr_addr[0][2]),
-    .wr_data_out  (bus_wr_data[0][2]),
-    .rd_valid_out (bus_rd_valid[0][2]),
-    .rd_slot_out  (bus_rd_slot[0][2]),
-    .rd_bank_out  (bus_rd_bank[0][2]),
-    .rd_addr_out  (bus_rd_addr[0][2]),
-    .rd_tag_out   (bus_rd_tag[0][2]),
-    .data_out     (station_data[0][2])
-  );
-
-  sram_64x256 u_row0_col6 (
-    .clk   (clk),
-    .ce    (column_ce[0][6]),
-    .we    (column_we[0][6]),
-    .addr  (column_addr[0][6]),
-    .wdata (bus_wr_data[0][2]),
-    .rdata (column_rdata[0][6])
-  );
-
-  ring_tap u_row0_tap6 (
-    .clk          (clk),
-    .core_rst_n   (core_rst_n),
-    .read_hit     (column_read[0][6]),
-    .column_rdata (column_rdata[0][6]),
-    .data_in      (station_data[0][2]),
-    .data_out     (tap_data[0][6])
-  );
-
-  sram_64x256 u_row0_col7 (
-    .clk   (clk),
-    .ce    (column_ce[0][7]),
-    .we    (column_we[0][7]),
-    .addr  (column_addr[0][7]),
-    .wdata (bus_wr_data[0][2]),
-    .rdata (column_rdata[0][7])
-  );
-
-  ring_tap u_row0_tap7 (
-    .clk          (clk),
-    .core_rst_n   (core_rst_n),
-    .read_hit     (column_read[0][7]),
-    .column_rdata (column_rdata[0][7]),
-    .data_in      (tap_data[0][6]),
-    .data_out     (tap_data[0][7])
-  );
-
-  sram_64x256 u_row0_col8 (
-    .clk   (clk),
-    .ce    (column_ce[0][8]),
-    .we    (column_we[0][8]),
-    .addr  (column_addr[0][8]),
-    .wdata (bus_wr_data[0][2]),
-    .rdata (column_rdata[0][8])
-  );
-
-  ring_tap u_row0_tap8 (
-    .clk          (clk),
-    .core_rst_n   (core_rst_n),
-    .read_hit     (column_read[0][8]),
-    .column_rdata (column_rdata[0][8]),
-    .data_in      (tap_data[0][7]),
-    .data_out     (tap_data[0][8])
-  );
-
-  ring_station #(
-    .CARRY_TAG (1'b1)
-  ) u_row0_station9 (
-    .clk          (clk),
-    .core_rst_n   (core_rst_n),
-    .scan_en      (scan_en),
     .wr_valid_in  (bus_wr_valid[0][2]),
     .wr_slot_in   (bus_wr_slot[0][2]),
     .wr_bank_in   (bus_wr_bank[0][2]),
@@ -322,7 +268,7 @@ module depth_ring (
     .rd_bank_in   (bus_rd_bank[0][2]),
     .rd_addr_in   (bus_rd_addr[0][2]),
     .rd_tag_in    (bus_rd_tag[0][2]),
-    .data_in      (tap_data[0][8]),
+    .data_in      (tap_data[0][5]),
     .wr_valid_out (bus_wr_valid[0][3]),
     .wr_slot_out  (bus_wr_slot[0][3]),
     .wr_bank_out  (bus_wr_bank[0][3]),
@@ -336,12 +282,96 @@ module depth_ring (
     .data_out     (station_data[0][3])
   );
 
+  sram_64x256 u_row0_col6 (
+    .clk   (clk),
+    .ce    (column_ce[0][6]),
+    .we    (column_we[0][6]),
+    .addr  (column_addr[0][6]),
+    .wdata (bus_wr_data[0][3]),
+    .rdata (column_rdata[0][6])
+  );
+
+  ring_tap u_row0_tap6 (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .read_hit     (column_read[0][6]),
+    .column_rdata (column_rdata[0][6]),
+    .data_in      (station_data[0][3]),
+    .data_out     (tap_data[0][6])
+  );
+
+  sram_64x256 u_row0_col7 (
+    .clk   (clk),
+    .ce    (column_ce[0][7]),
+    .we    (column_we[0][7]),
+    .addr  (column_addr[0][7]),
+    .wdata (bus_wr_data[0][3]),
+    .rdata (column_rdata[0][7])
+  );
+
+  ring_tap u_row0_tap7 (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .read_hit     (column_read[0][7]),
+    .column_rdata (column_rdata[0][7]),
+    .data_in      (tap_data[0][6]),
+    .data_out     (tap_data[0][7])
+  );
+
+  ring_station #(
+    .CARRY_TAG (1'b1)
+  ) u_row0_station8 (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
+    .wr_valid_in  (bus_wr_valid[0][3]),
+    .wr_slot_in   (bus_wr_slot[0][3]),
+    .wr_bank_in   (bus_wr_bank[0][3]),
+    .wr_addr_in   (bus_wr_addr[0][3]),
+    .wr_data_in   (bus_wr_data[0][3]),
+    .rd_valid_in  (bus_rd_valid[0][3]),
+    .rd_slot_in   (bus_rd_slot[0][3]),
+    .rd_bank_in   (bus_rd_bank[0][3]),
+    .rd_addr_in   (bus_rd_addr[0][3]),
+    .rd_tag_in    (bus_rd_tag[0][3]),
+    .data_in      (tap_data[0][7]),
+    .wr_valid_out (bus_wr_valid[0][4]),
+    .wr_slot_out  (bus_wr_slot[0][4]),
+    .wr_bank_out  (bus_wr_bank[0][4]),
+    .wr_addr_out  (bus_wr_addr[0][4]),
+    .wr_data_out  (bus_wr_data[0][4]),
+    .rd_valid_out (bus_rd_valid[0][4]),
+    .rd_slot_out  (bus_rd_slot[0][4]),
+    .rd_bank_out  (bus_rd_bank[0][4]),
+    .rd_addr_out  (bus_rd_addr[0][4]),
+    .rd_tag_out   (bus_rd_tag[0][4]),
+    .data_out     (station_data[0][4])
+  );
+
+  sram_64x256 u_row0_col8 (
+    .clk   (clk),
+    .ce    (column_ce[0][8]),
+    .we    (column_we[0][8]),
+    .addr  (column_addr[0][8]),
+    .wdata (bus_wr_data[0][4]),
+    .rdata (column_rdata[0][8])
+  );
+
+  ring_tap u_row0_tap8 (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .read_hit     (column_read[0][8]),
+    .column_rdata (column_rdata[0][8]),
+    .data_in      (station_data[0][4]),
+    .data_out     (tap_data[0][8])
+  );
+
   sram_64x256 u_row0_col9 (
     .clk   (clk),
     .ce    (column_ce[0][9]),
     .we    (column_we[0][9]),
     .addr  (column_addr[0][9]),
-    .wdata (bus_wr_data[0][3]),
+    .wdata (bus_wr_data[0][4]),
     .rdata (column_rdata[0][9])
   );
 
@@ -350,7 +380,7 @@ module depth_ring (
     .core_rst_n   (core_rst_n),
     .read_hit     (column_read[0][9]),
     .column_rdata (column_rdata[0][9]),
-    .data_in      (station_data[0][3]),
+    .data_in      (tap_data[0][8]),
     .data_out     (tap_data[0][9])
   );
 
@@ -360,8 +390,8 @@ module depth_ring (
     .clk            (clk),
     .core_rst_n     (core_rst_n),
     .scan_en        (scan_en),
-    .rd_valid_in    (bus_rd_valid[0][3]),
-    .rd_tag_in      (bus_rd_tag[0][3]),
+    .rd_valid_in    (bus_rd_valid[0][4]),
+    .rd_tag_in      (bus_rd_tag[0][4]),
     .data_in        (tap_data[0][9]),
     .data_valid_out (row_valid),
     .data_tag_out   (row_tag),
@@ -405,27 +435,9 @@ module depth_ring (
     .data_out     (tap_data[1][1])
   );
 
-  sram_64x256 u_row1_col2 (
-    .clk   (clk),
-    .ce    (column_ce[1][2]),
-    .we    (column_we[1][2]),
-    .addr  (column_addr[1][2]),
-    .wdata (bus_wr_data[1][0]),
-    .rdata (column_rdata[1][2])
-  );
-
-  ring_tap u_row1_tap2 (
-    .clk          (clk),
-    .core_rst_n   (core_rst_n),
-    .read_hit     (column_read[1][2]),
-    .column_rdata (column_rdata[1][2]),
-    .data_in      (tap_data[1][1]),
-    .data_out     (tap_data[1][2])
-  );
-
   ring_station #(
     .CARRY_TAG (1'b0)
-  ) u_row1_station3 (
+  ) u_row1_station2 (
     .clk          (clk),
     .core_rst_n   (core_rst_n),
     .scan_en      (scan_en),
@@ -439,7 +451,7 @@ module depth_ring (
     .rd_bank_in   (bus_rd_bank[1][0]),
     .rd_addr_in   (bus_rd_addr[1][0]),
     .rd_tag_in    (bus_rd_tag[1][0]),
-    .data_in      (tap_data[1][2]),
+    .data_in      (tap_data[1][1]),
     .wr_valid_out (bus_wr_valid[1][1]),
     .wr_slot_out  (bus_wr_slot[1][1]),
     .wr_bank_out  (bus_wr_bank[1][1]),
@@ -451,6 +463,24 @@ module depth_ring (
     .rd_addr_out  (bus_rd_addr[1][1]),
     .rd_tag_out   (bus_rd_tag[1][1]),
     .data_out     (station_data[1][1])
+  );
+
+  sram_64x256 u_row1_col2 (
+    .clk   (clk),
+    .ce    (column_ce[1][2]),
+    .we    (column_we[1][2]),
+    .addr  (column_addr[1][2]),
+    .wdata (bus_wr_data[1][1]),
+    .rdata (column_rdata[1][2])
+  );
+
+  ring_tap u_row1_tap2 (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .read_hit     (column_read[1][2]),
+    .column_rdata (column_rdata[1][2]),
+    .data_in      (station_data[1][1]),
+    .data_out     (tap_data[1][2])
   );
 
   sram_64x256 u_row1_col3 (
@@ -467,8 +497,38 @@ module depth_ring (
     .core_rst_n   (core_rst_n),
     .read_hit     (column_read[1][3]),
     .column_rdata (column_rdata[1][3]),
-    .data_in      (station_data[1][1]),
+    .data_in      (tap_data[1][2]),
     .data_out     (tap_data[1][3])
+  );
+
+  ring_station #(
+    .CARRY_TAG (1'b0)
+  ) u_row1_station4 (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
+    .wr_valid_in  (bus_wr_valid[1][1]),
+    .wr_slot_in   (bus_wr_slot[1][1]),
+    .wr_bank_in   (bus_wr_bank[1][1]),
+    .wr_addr_in   (bus_wr_addr[1][1]),
+    .wr_data_in   (bus_wr_data[1][1]),
+    .rd_valid_in  (bus_rd_valid[1][1]),
+    .rd_slot_in   (bus_rd_slot[1][1]),
+    .rd_bank_in   (bus_rd_bank[1][1]),
+    .rd_addr_in   (bus_rd_addr[1][1]),
+    .rd_tag_in    (bus_rd_tag[1][1]),
+    .data_in      (tap_data[1][3]),
+    .wr_valid_out (bus_wr_valid[1][2]),
+    .wr_slot_out  (bus_wr_slot[1][2]),
+    .wr_bank_out  (bus_wr_bank[1][2]),
+    .wr_addr_out  (bus_wr_addr[1][2]),
+    .wr_data_out  (bus_wr_data[1][2]),
+    .rd_valid_out (bus_rd_valid[1][2]),
+    .rd_slot_out  (bus_rd_slot[1][2]),
+    .rd_bank_out  (bus_rd_bank[1][2]),
+    .rd_addr_out  (bus_rd_addr[1][2]),
+    .rd_tag_out   (bus_rd_tag[1][2]),
+    .data_out     (station_data[1][2])
   );
 
   sram_64x256 u_row1_col4 (
@@ -476,7 +536,7 @@ module depth_ring (
     .ce    (column_ce[1][4]),
     .we    (column_we[1][4]),
     .addr  (column_addr[1][4]),
-    .wdata (bus_wr_data[1][1]),
+    .wdata (bus_wr_data[1][2]),
     .rdata (column_rdata[1][4])
   );
 
@@ -485,7 +545,7 @@ module depth_ring (
     .core_rst_n   (core_rst_n),
     .read_hit     (column_read[1][4]),
     .column_rdata (column_rdata[1][4]),
-    .data_in      (tap_data[1][3]),
+    .data_in      (station_data[1][2]),
     .data_out     (tap_data[1][4])
   );
 
@@ -494,7 +554,7 @@ module depth_ring (
     .ce    (column_ce[1][5]),
     .we    (column_we[1][5]),
     .addr  (column_addr[1][5]),
-    .wdata (bus_wr_data[1][1]),
+    .wdata (bus_wr_data[1][2]),
     .rdata (column_rdata[1][5])
   );
 
@@ -513,90 +573,6 @@ module depth_ring (
     .clk          (clk),
     .core_rst_n   (core_rst_n),
     .scan_en      (scan_en),
-    .wr_valid_in  (bus_wr_valid[1][1]),
-    .wr_slot_in   (bus_wr_slot[1][1]),
-    .wr_bank_in   (bus_wr_bank[1][1]),
-    .wr_addr_in   (bus_wr_addr[1][1]),
-    .wr_data_in   (bus_wr_data[1][1]),
-    .rd_valid_in  (bus_rd_valid[1][1]),
-    .rd_slot_in   (bus_rd_slot[1][1]),
-    .rd_bank_in   (bus_rd_bank[1][1]),
-    .rd_addr_in   (bus_rd_addr[1][1]),
-    .rd_tag_in    (bus_rd_tag[1][1]),
-    .data_in      (tap_data[1][5]),
-    .wr_valid_out (bus_wr_valid[1][2]),
-    .wr_slot_out  (bus_wr_slot[1][2]),
-    .wr_bank_out  (bus_wr_bank[1][2]),
-    .wr_addr_out  (bus_wr_addr[1][2]),
-    .wr_data_out  (bus_wr_data[1][2]),
-    .rd_valid_out (bus_rd_valid[1][2]),
-    .rd_slot_out  (bus_rd_slot[1][2]),
-    .rd_bank_out  (bus_rd_bank[1][2]),
-    .rd_addr_out  (bus_rd_addr[1][2]),
-    .rd_tag_out   (bus_rd_tag[1][2]),
-    .data_out     (station_data[1][2])
-  );
-
-  sram_64x256 u_row1_col6 (
-    .clk   (clk),
-    .ce    (column_ce[1][6]),
-    .we    (column_we[1][6]),
-    .addr  (column_addr[1][6]),
-    .wdata (bus_wr_data[1][2]),
-    .rdata (column_rdata[1][6])
-  );
-
-  ring_tap u_row1_tap6 (
-    .clk          (clk),
-    .core_rst_n   (core_rst_n),
-    .read_hit     (column_read[1][6]),
-    .column_rdata (column_rdata[1][6]),
-    .data_in      (station_data[1][2]),
-    .data_out     (tap_data[1][6])
-  );
-
-  sram_64x256 u_row1_col7 (
-    .clk   (clk),
-    .ce    (column_ce[1][7]),
-    .we    (column_we[1][7]),
-    .addr  (column_addr[1][7]),
-    .wdata (bus_wr_data[1][2]),
-    .rdata (column_rdata[1][7])
-  );
-
-  ring_tap u_row1_tap7 (
-    .clk          (clk),
-    .core_rst_n   (core_rst_n),
-    .read_hit     (column_read[1][7]),
-    .column_rdata (column_rdata[1][7]),
-    .data_in      (tap_data[1][6]),
-    .data_out     (tap_data[1][7])
-  );
-
-  sram_64x256 u_row1_col8 (
-    .clk   (clk),
-    .ce    (column_ce[1][8]),
-    .we    (column_we[1][8]),
-    .addr  (column_addr[1][8]),
-    .wdata (bus_wr_data[1][2]),
-    .rdata (column_rdata[1][8])
-  );
-
-  ring_tap u_row1_tap8 (
-    .clk          (clk),
-    .core_rst_n   (core_rst_n),
-    .read_hit     (column_read[1][8]),
-    .column_rdata (column_rdata[1][8]),
-    .data_in      (tap_data[1][7]),
-    .data_out     (tap_data[1][8])
-  );
-
-  ring_station #(
-    .CARRY_TAG (1'b0)
-  ) u_row1_station9 (
-    .clk          (clk),
-    .core_rst_n   (core_rst_n),
-    .scan_en      (scan_en),
     .wr_valid_in  (bus_wr_valid[1][2]),
     .wr_slot_in   (bus_wr_slot[1][2]),
     .wr_bank_in   (bus_wr_bank[1][2]),
@@ -607,7 +583,7 @@ module depth_ring (
     .rd_bank_in   (bus_rd_bank[1][2]),
     .rd_addr_in   (bus_rd_addr[1][2]),
     .rd_tag_in    (bus_rd_tag[1][2]),
-    .data_in      (tap_data[1][8]),
+    .data_in      (tap_data[1][5]),
     .wr_valid_out (bus_wr_valid[1][3]),
     .wr_slot_out  (bus_wr_slot[1][3]),
     .wr_bank_out  (bus_wr_bank[1][3]),
@@ -621,12 +597,96 @@ module depth_ring (
     .data_out     (station_data[1][3])
   );
 
+  sram_64x256 u_row1_col6 (
+    .clk   (clk),
+    .ce    (column_ce[1][6]),
+    .we    (column_we[1][6]),
+    .addr  (column_addr[1][6]),
+    .wdata (bus_wr_data[1][3]),
+    .rdata (column_rdata[1][6])
+  );
+
+  ring_tap u_row1_tap6 (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .read_hit     (column_read[1][6]),
+    .column_rdata (column_rdata[1][6]),
+    .data_in      (station_data[1][3]),
+    .data_out     (tap_data[1][6])
+  );
+
+  sram_64x256 u_row1_col7 (
+    .clk   (clk),
+    .ce    (column_ce[1][7]),
+    .we    (column_we[1][7]),
+    .addr  (column_addr[1][7]),
+    .wdata (bus_wr_data[1][3]),
+    .rdata (column_rdata[1][7])
+  );
+
+  ring_tap u_row1_tap7 (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .read_hit     (column_read[1][7]),
+    .column_rdata (column_rdata[1][7]),
+    .data_in      (tap_data[1][6]),
+    .data_out     (tap_data[1][7])
+  );
+
+  ring_station #(
+    .CARRY_TAG (1'b0)
+  ) u_row1_station8 (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
+    .wr_valid_in  (bus_wr_valid[1][3]),
+    .wr_slot_in   (bus_wr_slot[1][3]),
+    .wr_bank_in   (bus_wr_bank[1][3]),
+    .wr_addr_in   (bus_wr_addr[1][3]),
+    .wr_data_in   (bus_wr_data[1][3]),
+    .rd_valid_in  (bus_rd_valid[1][3]),
+    .rd_slot_in   (bus_rd_slot[1][3]),
+    .rd_bank_in   (bus_rd_bank[1][3]),
+    .rd_addr_in   (bus_rd_addr[1][3]),
+    .rd_tag_in    (bus_rd_tag[1][3]),
+    .data_in      (tap_data[1][7]),
+    .wr_valid_out (bus_wr_valid[1][4]),
+    .wr_slot_out  (bus_wr_slot[1][4]),
+    .wr_bank_out  (bus_wr_bank[1][4]),
+    .wr_addr_out  (bus_wr_addr[1][4]),
+    .wr_data_out  (bus_wr_data[1][4]),
+    .rd_valid_out (bus_rd_valid[1][4]),
+    .rd_slot_out  (bus_rd_slot[1][4]),
+    .rd_bank_out  (bus_rd_bank[1][4]),
+    .rd_addr_out  (bus_rd_addr[1][4]),
+    .rd_tag_out   (bus_rd_tag[1][4]),
+    .data_out     (station_data[1][4])
+  );
+
+  sram_64x256 u_row1_col8 (
+    .clk   (clk),
+    .ce    (column_ce[1][8]),
+    .we    (column_we[1][8]),
+    .addr  (column_addr[1][8]),
+    .wdata (bus_wr_data[1][4]),
+    .rdata (column_rdata[1][8])
+  );
+
+  ring_tap u_row1_tap8 (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .read_hit     (column_read[1][8]),
+    .column_rdata (column_rdata[1][8]),
+    .data_in      (station_data[1][4]),
+    .data_out     (tap_data[1][8])
+  );
+
   sram_64x256 u_row1_col9 (
     .clk   (clk),
     .ce    (column_ce[1][9]),
     .we    (column_we[1][9]),
     .addr  (column_addr[1][9]),
-    .wdata (bus_wr_data[1][3]),
+    .wdata (bus_wr_data[1][4]),
     .rdata (column_rdata[1][9])
   );
 
@@ -635,7 +695,7 @@ module depth_ring (
     .core_rst_n   (core_rst_n),
     .read_hit     (column_read[1][9]),
     .column_rdata (column_rdata[1][9]),
-    .data_in      (station_data[1][3]),
+    .data_in      (tap_data[1][8]),
     .data_out     (tap_data[1][9])
   );
 
@@ -645,8 +705,8 @@ module depth_ring (
     .clk            (clk),
     .core_rst_n     (core_rst_n),
     .scan_en        (scan_en),
-    .rd_valid_in    (bus_rd_valid[1][3]),
-    .rd_tag_in      (bus_rd_tag[1][3]),
+    .rd_valid_in    (bus_rd_valid[1][4]),
+    .rd_tag_in      (bus_rd_tag[1][4]),
     .data_in        (tap_data[1][9]),
     .data_valid_out (),
     .data_tag_out   (),
@@ -690,27 +750,9 @@ module depth_ring (
     .data_out     (tap_data[2][1])
   );
 
-  sram_64x256 u_row2_col2 (
-    .clk   (clk),
-    .ce    (column_ce[2][2]),
-    .we    (column_we[2][2]),
-    .addr  (column_addr[2][2]),
-    .wdata (bus_wr_data[2][0]),
-    .rdata (column_rdata[2][2])
-  );
-
-  ring_tap u_row2_tap2 (
-    .clk          (clk),
-    .core_rst_n   (core_rst_n),
-    .read_hit     (column_read[2][2]),
-    .column_rdata (column_rdata[2][2]),
-    .data_in      (tap_data[2][1]),
-    .data_out     (tap_data[2][2])
-  );
-
   ring_station #(
     .CARRY_TAG (1'b0)
-  ) u_row2_station3 (
+  ) u_row2_station2 (
     .clk          (clk),
     .core_rst_n   (core_rst_n),
     .scan_en      (scan_en),
@@ -724,7 +766,7 @@ module depth_ring (
     .rd_bank_in   (bus_rd_bank[2][0]),
     .rd_addr_in   (bus_rd_addr[2][0]),
     .rd_tag_in    (bus_rd_tag[2][0]),
-    .data_in      (tap_data[2][2]),
+    .data_in      (tap_data[2][1]),
     .wr_valid_out (bus_wr_valid[2][1]),
     .wr_slot_out  (bus_wr_slot[2][1]),
     .wr_bank_out  (bus_wr_bank[2][1]),
@@ -736,6 +778,24 @@ module depth_ring (
     .rd_addr_out  (bus_rd_addr[2][1]),
     .rd_tag_out   (bus_rd_tag[2][1]),
     .data_out     (station_data[2][1])
+  );
+
+  sram_64x256 u_row2_col2 (
+    .clk   (clk),
+    .ce    (column_ce[2][2]),
+    .we    (column_we[2][2]),
+    .addr  (column_addr[2][2]),
+    .wdata (bus_wr_data[2][1]),
+    .rdata (column_rdata[2][2])
+  );
+
+  ring_tap u_row2_tap2 (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .read_hit     (column_read[2][2]),
+    .column_rdata (column_rdata[2][2]),
+    .data_in      (station_data[2][1]),
+    .data_out     (tap_data[2][2])
   );
 
   sram_64x256 u_row2_col3 (
@@ -752,8 +812,38 @@ module depth_ring (
     .core_rst_n   (core_rst_n),
     .read_hit     (column_read[2][3]),
     .column_rdata (column_rdata[2][3]),
-    .data_in      (station_data[2][1]),
+    .data_in      (tap_data[2][2]),
     .data_out     (tap_data[2][3])
+  );
+
+  ring_station #(
+    .CARRY_TAG (1'b0)
+  ) u_row2_station4 (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
+    .wr_valid_in  (bus_wr_valid[2][1]),
+    .wr_slot_in   (bus_wr_slot[2][1]),
+    .wr_bank_in   (bus_wr_bank[2][1]),
+    .wr_addr_in   (bus_wr_addr[2][1]),
+    .wr_data_in   (bus_wr_data[2][1]),
+    .rd_valid_in  (bus_rd_valid[2][1]),
+    .rd_slot_in   (bus_rd_slot[2][1]),
+    .rd_bank_in   (bus_rd_bank[2][1]),
+    .rd_addr_in   (bus_rd_addr[2][1]),
+    .rd_tag_in    (bus_rd_tag[2][1]),
+    .data_in      (tap_data[2][3]),
+    .wr_valid_out (bus_wr_valid[2][2]),
+    .wr_slot_out  (bus_wr_slot[2][2]),
+    .wr_bank_out  (bus_wr_bank[2][2]),
+    .wr_addr_out  (bus_wr_addr[2][2]),
+    .wr_data_out  (bus_wr_data[2][2]),
+    .rd_valid_out (bus_rd_valid[2][2]),
+    .rd_slot_out  (bus_rd_slot[2][2]),
+    .rd_bank_out  (bus_rd_bank[2][2]),
+    .rd_addr_out  (bus_rd_addr[2][2]),
+    .rd_tag_out   (bus_rd_tag[2][2]),
+    .data_out     (station_data[2][2])
   );
 
   sram_64x256 u_row2_col4 (
@@ -761,7 +851,7 @@ module depth_ring (
     .ce    (column_ce[2][4]),
     .we    (column_we[2][4]),
     .addr  (column_addr[2][4]),
-    .wdata (bus_wr_data[2][1]),
+    .wdata (bus_wr_data[2][2]),
     .rdata (column_rdata[2][4])
   );
 
@@ -770,7 +860,7 @@ module depth_ring (
     .core_rst_n   (core_rst_n),
     .read_hit     (column_read[2][4]),
     .column_rdata (column_rdata[2][4]),
-    .data_in      (tap_data[2][3]),
+    .data_in      (station_data[2][2]),
     .data_out     (tap_data[2][4])
   );
 
@@ -779,7 +869,7 @@ module depth_ring (
     .ce    (column_ce[2][5]),
     .we    (column_we[2][5]),
     .addr  (column_addr[2][5]),
-    .wdata (bus_wr_data[2][1]),
+    .wdata (bus_wr_data[2][2]),
     .rdata (column_rdata[2][5])
   );
 
@@ -798,90 +888,6 @@ module depth_ring (
     .clk          (clk),
     .core_rst_n   (core_rst_n),
     .scan_en      (scan_en),
-    .wr_valid_in  (bus_wr_valid[2][1]),
-    .wr_slot_in   (bus_wr_slot[2][1]),
-    .wr_bank_in   (bus_wr_bank[2][1]),
-    .wr_addr_in   (bus_wr_addr[2][1]),
-    .wr_data_in   (bus_wr_data[2][1]),
-    .rd_valid_in  (bus_rd_valid[2][1]),
-    .rd_slot_in   (bus_rd_slot[2][1]),
-    .rd_bank_in   (bus_rd_bank[2][1]),
-    .rd_addr_in   (bus_rd_addr[2][1]),
-    .rd_tag_in    (bus_rd_tag[2][1]),
-    .data_in      (tap_data[2][5]),
-    .wr_valid_out (bus_wr_valid[2][2]),
-    .wr_slot_out  (bus_wr_slot[2][2]),
-    .wr_bank_out  (bus_wr_bank[2][2]),
-    .wr_addr_out  (bus_wr_addr[2][2]),
-    .wr_data_out  (bus_wr_data[2][2]),
-    .rd_valid_out (bus_rd_valid[2][2]),
-    .rd_slot_out  (bus_rd_slot[2][2]),
-    .rd_bank_out  (bus_rd_bank[2][2]),
-    .rd_addr_out  (bus_rd_addr[2][2]),
-    .rd_tag_out   (bus_rd_tag[2][2]),
-    .data_out     (station_data[2][2])
-  );
-
-  sram_64x256 u_row2_col6 (
-    .clk   (clk),
-    .ce    (column_ce[2][6]),
-    .we    (column_we[2][6]),
-    .addr  (column_addr[2][6]),
-    .wdata (bus_wr_data[2][2]),
-    .rdata (column_rdata[2][6])
-  );
-
-  ring_tap u_row2_tap6 (
-    .clk          (clk),
-    .core_rst_n   (core_rst_n),
-    .read_hit     (column_read[2][6]),
-    .column_rdata (column_rdata[2][6]),
-    .data_in      (station_data[2][2]),
-    .data_out     (tap_data[2][6])
-  );
-
-  sram_64x256 u_row2_col7 (
-    .clk   (clk),
-    .ce    (column_ce[2][7]),
-    .we    (column_we[2][7]),
-    .addr  (column_addr[2][7]),
-    .wdata (bus_wr_data[2][2]),
-    .rdata (column_rdata[2][7])
-  );
-
-  ring_tap u_row2_tap7 (
-    .clk          (clk),
-    .core_rst_n   (core_rst_n),
-    .read_hit     (column_read[2][7]),
-    .column_rdata (column_rdata[2][7]),
-    .data_in      (tap_data[2][6]),
-    .data_out     (tap_data[2][7])
-  );
-
-  sram_64x256 u_row2_col8 (
-    .clk   (clk),
-    .ce    (column_ce[2][8]),
-    .we    (column_we[2][8]),
-    .addr  (column_addr[2][8]),
-    .wdata (bus_wr_data[2][2]),
-    .rdata (column_rdata[2][8])
-  );
-
-  ring_tap u_row2_tap8 (
-    .clk          (clk),
-    .core_rst_n   (core_rst_n),
-    .read_hit     (column_read[2][8]),
-    .column_rdata (column_rdata[2][8]),
-    .data_in      (tap_data[2][7]),
-    .data_out     (tap_data[2][8])
-  );
-
-  ring_station #(
-    .CARRY_TAG (1'b0)
-  ) u_row2_station9 (
-    .clk          (clk),
-    .core_rst_n   (core_rst_n),
-    .scan_en      (scan_en),
     .wr_valid_in  (bus_wr_valid[2][2]),
     .wr_slot_in   (bus_wr_slot[2][2]),
     .wr_bank_in   (bus_wr_bank[2][2]),
@@ -892,7 +898,7 @@ module depth_ring (
     .rd_bank_in   (bus_rd_bank[2][2]),
     .rd_addr_in   (bus_rd_addr[2][2]),
     .rd_tag_in    (bus_rd_tag[2][2]),
-    .data_in      (tap_data[2][8]),
+    .data_in      (tap_data[2][5]),
     .wr_valid_out (bus_wr_valid[2][3]),
     .wr_slot_out  (bus_wr_slot[2][3]),
     .wr_bank_out  (bus_wr_bank[2][3]),
@@ -906,12 +912,96 @@ module depth_ring (
     .data_out     (station_data[2][3])
   );
 
+  sram_64x256 u_row2_col6 (
+    .clk   (clk),
+    .ce    (column_ce[2][6]),
+    .we    (column_we[2][6]),
+    .addr  (column_addr[2][6]),
+    .wdata (bus_wr_data[2][3]),
+    .rdata (column_rdata[2][6])
+  );
+
+  ring_tap u_row2_tap6 (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .read_hit     (column_read[2][6]),
+    .column_rdata (column_rdata[2][6]),
+    .data_in      (station_data[2][3]),
+    .data_out     (tap_data[2][6])
+  );
+
+  sram_64x256 u_row2_col7 (
+    .clk   (clk),
+    .ce    (column_ce[2][7]),
+    .we    (column_we[2][7]),
+    .addr  (column_addr[2][7]),
+    .wdata (bus_wr_data[2][3]),
+    .rdata (column_rdata[2][7])
+  );
+
+  ring_tap u_row2_tap7 (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .read_hit     (column_read[2][7]),
+    .column_rdata (column_rdata[2][7]),
+    .data_in      (tap_data[2][6]),
+    .data_out     (tap_data[2][7])
+  );
+
+  ring_station #(
+    .CARRY_TAG (1'b0)
+  ) u_row2_station8 (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
+    .wr_valid_in  (bus_wr_valid[2][3]),
+    .wr_slot_in   (bus_wr_slot[2][3]),
+    .wr_bank_in   (bus_wr_bank[2][3]),
+    .wr_addr_in   (bus_wr_addr[2][3]),
+    .wr_data_in   (bus_wr_data[2][3]),
+    .rd_valid_in  (bus_rd_valid[2][3]),
+    .rd_slot_in   (bus_rd_slot[2][3]),
+    .rd_bank_in   (bus_rd_bank[2][3]),
+    .rd_addr_in   (bus_rd_addr[2][3]),
+    .rd_tag_in    (bus_rd_tag[2][3]),
+    .data_in      (tap_data[2][7]),
+    .wr_valid_out (bus_wr_valid[2][4]),
+    .wr_slot_out  (bus_wr_slot[2][4]),
+    .wr_bank_out  (bus_wr_bank[2][4]),
+    .wr_addr_out  (bus_wr_addr[2][4]),
+    .wr_data_out  (bus_wr_data[2][4]),
+    .rd_valid_out (bus_rd_valid[2][4]),
+    .rd_slot_out  (bus_rd_slot[2][4]),
+    .rd_bank_out  (bus_rd_bank[2][4]),
+    .rd_addr_out  (bus_rd_addr[2][4]),
+    .rd_tag_out   (bus_rd_tag[2][4]),
+    .data_out     (station_data[2][4])
+  );
+
+  sram_64x256 u_row2_col8 (
+    .clk   (clk),
+    .ce    (column_ce[2][8]),
+    .we    (column_we[2][8]),
+    .addr  (column_addr[2][8]),
+    .wdata (bus_wr_data[2][4]),
+    .rdata (column_rdata[2][8])
+  );
+
+  ring_tap u_row2_tap8 (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .read_hit     (column_read[2][8]),
+    .column_rdata (column_rdata[2][8]),
+    .data_in      (station_data[2][4]),
+    .data_out     (tap_data[2][8])
+  );
+
   sram_64x256 u_row2_col9 (
     .clk   (clk),
     .ce    (column_ce[2][9]),
     .we    (column_we[2][9]),
     .addr  (column_addr[2][9]),
-    .wdata (bus_wr_data[2][3]),
+    .wdata (bus_wr_data[2][4]),
     .rdata (column_rdata[2][9])
   );
 
@@ -920,7 +1010,7 @@ module depth_ring (
     .core_rst_n   (core_rst_n),
     .read_hit     (column_read[2][9]),
     .column_rdata (column_rdata[2][9]),
-    .data_in      (station_data[2][3]),
+    .data_in      (tap_data[2][8]),
     .data_out     (tap_data[2][9])
   );
 
@@ -930,8 +1020,8 @@ module depth_ring (
     .clk            (clk),
     .core_rst_n     (core_rst_n),
     .scan_en        (scan_en),
-    .rd_valid_in    (bus_rd_valid[2][3]),
-    .rd_tag_in      (bus_rd_tag[2][3]),
+    .rd_valid_in    (bus_rd_valid[2][4]),
+    .rd_tag_in      (bus_rd_tag[2][4]),
     .data_in        (tap_data[2][9]),
     .data_valid_out (),
     .data_tag_out   (),

@@ -60,8 +60,8 @@ module ingress #(
   localparam int HEADER_BITS = 21;
   localparam bit SHARED_CYCLES = SATD_PIXELS != 16;
 
-  // source_buffer delays each read by four edges, and the read history copies its first three stages
-  localparam int HISTORY = 3;
+  // source_buffer delays each read by five edges, and the read history copies its first four stages
+  localparam int HISTORY = 4;
 
   // pacing
   logic read_turn;
@@ -532,7 +532,7 @@ module ingress #(
 
   // ring commands
   // The west end of the ring gets a copy of the command registers, loaded at the same edge from the same next state.
-  // Only the copy is held beside columns 0 to 2, so the scheduler can be placed freely in the south band.
+  // Only the copy is held beside columns 0 and 1, so the scheduler can be placed freely in the south band.
   logic [6:0] read_sideband;
 
   assign read_sideband = {go_compound[read_superblock], go_fixed[read_superblock], read_superblock, read_depth};

@@ -14,7 +14,7 @@ module ring_row_end #(
   output logic [255:0] data_out
 );
 
-  // read command of the last column
+  // read command of the last two columns
   logic rd_valid;
 
   always_ff @(posedge clk) begin
@@ -25,7 +25,7 @@ module ring_row_end #(
     end
   end
 
-  // row data, with column 9 already joined by its tap
+  // row data, with columns 8 and 9 already joined by their taps
   logic data_clk;
 
   clock_gate u_data_gate (

@@ -17,9 +17,9 @@ module source_buffer (
   output logic [255:0] beat_src
 );
 
-  // the read command waits four edges, so the macros read at edge 7 and two stations bring the word to edge 9;
+  // the read command waits five edges, so the macros read at edge 8 and two stations bring the word to edge 10;
   // ingress places its writes against the same delay
-  localparam int DELAY = 4;
+  localparam int DELAY = 5;
 
   // read command delay
   logic [DELAY-1:0] delay_valid;
