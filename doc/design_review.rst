@@ -93,18 +93,23 @@ faults check requires the named run to fail on it.
        nearest channels, one hop crossed four macros, about 165 um against
        the 160 um limit.
      - high
-     - Stations in channels 3, 6 and 9 and at the row end, three macros a
-       hop (about 132 um). The latency table grew by one cycle to 22.
-     - bus-hop check on the placed and routed layout: still missed in runs
-       007 and 010 (4,600 routed hops over 160 um), and listed as such;
-       run 006 for the bit-slice trials
+     - Stations in channels 2, 4, 6 and 8 and at the row end, two macros a
+       hop (about 91 um). The first fix, stations in channels 3, 6 and 9
+       three macros a hop (about 132 um), still left 4,600 routed hops over
+       160 um in the bus-hop check of run 013, the longest 418.1 um between
+       stations. The east pin register now stands at edge 23 of the
+       24-cycle budget, edge 24 at ``SATD_PIXELS`` = 16.
+     - bus-hop check on the placed and routed layout: missed with three
+       macros a hop in runs 007 to 013 and listed as such, not yet run with
+       two; run 006 for the bit-slice trials; ``workload`` and the
+       simulation at 16 pixels for the latency
    * - R9
      - An 8 um channel could not hold a station: about 285 um2 of flops,
        AND-OR cells and drivers in 374 um2, in a channel that must also
        escape 521 M4 pins.
      - high
-     - The station channels are 16 um wide. A row is 436.5 um long, within
-       the core.
+     - The station channels are 16 um wide. With four of them a row is
+       444.5 um long, within the 475.2 um core.
      - placement density and congestion map of the first placed run (run
        002), and global route of every later run
    * - R10

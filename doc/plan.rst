@@ -479,9 +479,8 @@ gives the figures of the first synthesis.
   362.0 um from the row's west end. Every hop from the west pins to a
   station, from station to station and from the last station to the row
   end crosses two macros at most, about 91 um, against the 160 um limit.
-  The 69 um left over takes the spread of a station's registers over its
-  channel and the detours of repair and routing, which reached 80 um on
-  hops three macros long (run 014).
+  The 69 um left over must take the spread of a station's registers over
+  its channel and the detours of repair and routing.
 - The prediction pins sit on the west edge beside their rows. The source and
   header pins sit below them, beside the south band.
 - The south band, about 88 um high, holds the source ingress and the four
@@ -520,13 +519,15 @@ repeaters and the column decode.
 - The two credit stations stand at about one and two thirds of the way
   from egress to the scheduler.
 
-Within a box the registers spread over the whole channel, so the routed
-hops between ring stations still reach 300 um (run 007), and the bus-hop
-target is missed. Holding the registers in bit slices, so that bit ``i``
-has the same place in every box along its bus, brought the longest placed
-hop to 154 to 176 um in four floorplans, but none of them routed, because
-channel 6 of the ring is the tightest place of the die (run 006). That
-floorplan was not kept.
+With the stations in channels 3, 6 and 9, three macros apart, the
+registers spread over the whole channel within a box, and the routed hops
+between ring stations reached 300 um (run 007) and 418 um (run 013), so the
+bus-hop target was missed. Holding the registers in bit slices, so that bit
+``i`` has the same place in every box along its bus, brought the longest
+placed hop to 154 to 176 um in four floorplans, but none of them routed,
+because channel 6 of the ring was the tightest place of the die (run 006).
+That floorplan was not kept, and the stations were moved to every two
+columns instead. No layout has been placed or routed with them yet.
 
 The project's bus-hop script measures every register-to-register route of
 these buses on the routed layout.
@@ -544,7 +545,8 @@ hang on their own branch, at least 45 ps ahead of the mean flop arrival at
 the fast corner (about 80 ps at the slow one). The macros' 50 ps input hold
 (55 ps with the derate) and the 8 ps hold uncertainty are then met by skew
 and not by thousands of hold buffers, and the read paths gain the same time.
-Write setup at the slow corner still leaves about 380 ps for a 130 um hop.
+Write setup at the slow corner still leaves about 380 ps for a 130 um hop,
+which is longer than the 91 um between stations.
 The flops that drive macro inputs are RVT, whose clock-to-output is the
 longest. The registers on port paths must arrive within 5% of the period
 (32.25 ps) of the mean register arrival at every corner, since the port
@@ -687,11 +689,12 @@ sign-off bench check at commit 5a12764.
 RTL freeze
 ----------
 
-The RTL is frozen at the state of commit e4f1ebf, which the placement,
+The RTL was frozen at the state of commit e4f1ebf, which the placement,
 clock-tree and routing runs 003 and 004 and the first whole sign-off were
-built from; ``rtl/`` has not changed since. The reports of those runs
-called for no further RTL change: the long bus hops are mended in the
-floorplan, and timing closes in layout. From the freeze on, an RTL change
-needs a reason from a report, a review or a failing test, named in its
-commit, and CI runs line and branch coverage with the bench.
+built from. From the freeze on, an RTL change needs a reason from a report,
+a review or a failing test, named in its commit, and CI runs line and
+branch coverage with the bench. The only change since is the ring's bus
+stations every two columns (commit c61e4cd). Its reason is the routed
+bus-hop check of run 013, which still found 4,600 hops over 160 um with
+the stations three macros apart.
 
