@@ -83,7 +83,7 @@ exactly.
    * - area with macros (um2)
      - 67,618.9
      - 68,148.8
-   * - timing by the layout estimate (FLOW-040)
+   * - timing by the layout estimate of synthesis
      - met with 10 ps
      - met with 9 ps
    * - worst slack with ideal clocks and fan-out wires
