@@ -99,12 +99,13 @@ foreach scene {func_slow func_fast} {
 }
 
 # repair at both corners
-# Setup and hold in both modes, now that the port budgets follow the tree.
+# Setup and hold in both modes, now that the port budgets follow the tree. Hold is mended only where it is missed.
 set standing [dict create]
 foreach inst [$block getInsts] {
   dict set standing [$inst getName] 1
 }
-repair_timing
+source $::env(FLOW_ROUTE_HOOKS)
+repair_timing_at_misses
 detailed_placement
 check_placement
 report_design_area

@@ -21,8 +21,9 @@ proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
 proc snap_down {value grid} { expr {floor($value / $grid + 1e-9) * $grid} }
 
 # outline
-# The core is (cells after the scan swap + macros) / 0.62, twice as wide as high. Each flop counts with the size
-# of its scan twin.
+# The core was sized at RTL freeze as (cells after the scan swap + macros) / 0.62, twice as wide as high, which gave
+# 475.20 x 237.60 um (run 011). It stays fixed since, and the utilization of the present netlist is reported. Each
+# flop counts with the size of its scan twin.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -38,8 +39,7 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set core_area [expr {($cell_area + $macro_area) / 0.62}]
-set core_height [snap [expr {sqrt($core_area / 2.0)}] $y_grid]
+set core_height 237.60
 set core_width [expr {2 * $core_height}]
 set core_x0 $core_margin
 set core_y0 $core_margin
@@ -47,8 +47,9 @@ set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.1f um2 after the scan swap, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.1f um2 after the scan swap, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -58,13 +59,13 @@ set_wire_values
 
 # depth ring
 # Three rows of ten 64x256 macros along the north edge, last at the top. Every column has a channel on its pin side
-# (west), and channels 3, 6 and 9 are twice as wide for the bus stations. Macros stacked in one column keep 2.16 um
+# (west), and channels 2, 4, 6 and 8 are twice as wide for the bus stations. Macros stacked in one column keep 2.16 um
 # apart, a whole number of rows and M4 tracks, because the pins at a macro's top and bottom corners (rd_out[0],
 # clk, ce_in, we_in) left spacing faults on M4 where two macros abutted.
 set ring_width 33.25
 set ring_height 46.8
 set stack_gap 2.16
-set channel_width {8 8 8 16 8 8 16 8 8 16}
+set channel_width {8 8 16 8 16 8 16 8 16 8}
 set ring_y {}
 for {set row 0} {$row < 3} {incr row} {
   lappend ring_y [expr {$core_y1 - ($row + 1) * $ring_height - $row * $stack_gap}]
@@ -139,6 +140,29 @@ set halo_y 0.54
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
+# gaps between ring rows
+# A cell in the 2.16 um gap between two ring rows stands a macro's height away from the channels, and a repair
+# buffer legalized there took its bus hop up and down the row (run 014). The rows of the gaps are taken out with
+# their taps, so that such a buffer lands in a channel at its own height.
+set gap_rows 0
+for {set row 1} {$row < 3} {incr row} {
+  set gap_y0 [ord::microns_to_dbu [expr {[lindex $ring_y $row] + $ring_height}]]
+  set gap_y1 [ord::microns_to_dbu [lindex $ring_y [expr {$row - 1}]]]
+  foreach cell_row [$block getRows] {
+    set y [lindex [$cell_row getOrigin] 1]
+    if {$y < $gap_y0 || $y >= $gap_y1} continue
+    foreach inst [$block getInsts] {
+      lassign [$inst getLocation] inst_x inst_y
+      if {$inst_y == $y && [string match TAPCELL* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    odb::dbRow_destroy $cell_row
+    incr gap_rows
+  }
+}
+puts "ring gaps: $gap_rows rows taken out"
+
 # held groups
 # Cells of a group stay in its box.
 proc region_group {name box} {
@@ -153,29 +177,43 @@ proc region_group {name box} {
 # bus stations, read taps and ring commands
 # The command and read-data registers of each station stay in its channel, and those of the row end east of
 # column 9. The AND-OR tap of column c stands in channel c of its row, on the macro's pin side, and shares the box
-# of the station in channels 3, 6 and 9. The west copy of the command registers drives columns 0 to 2 and the first
-# station of all three rows, and shares channel 2 of the middle row with its tap, within 160 um of all these loads.
+# of the station in channels 2, 4, 6 and 8. The west copy of the command registers drives columns 0 and 1 and the
+# first station of all three rows, and shares channel 1 of the middle row with its tap, within 160 um of all these
+# loads.
 set members [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {u_depth_ring\W+u_row(\d)_(station[369]|rowend)\W} [$inst getName] -> row station]} {
+  if {[regexp {u_depth_ring\W+u_row(\d)_(station[2468]|rowend)\W} [$inst getName] -> row station]} {
     regsub station $station channel station
     dict lappend members "row${row}_$station" $inst
   } elseif {[regexp {u_depth_ring\W+u_row(\d)_tap(\d)\W} [$inst getName] -> row column]} {
     dict lappend members "row${row}_channel$column" $inst
   } elseif {[regexp {^u_ingress\W+u_ring_west\W} [$inst getName]]} {
-    dict lappend members row1_channel2 $inst
+    dict lappend members row1_channel1 $inst
   }
 }
-# A group's box keeps every other cell out, so each box leaves the west side of its channel, 5 um of an 8 um channel
-# and 4 um of a station channel, and the east half of the row end, to the repeaters of the write bus, the column
-# decode and, in channel 0, the west pin registers with their hold buffers.
-set held_width {2.5 2.5 2.5 11.5 2.5 2.5 11.5 2.5 2.5 11.5}
+# A group's box keeps every other cell out, so each box leaves the west side of its channel, 4.5 to 5.5 um of an
+# 8 um channel and 4 um of a station channel, and the east part of the east strip, to the repeaters of the write
+# bus, the column decode and, in channel 0, the west pin registers with their hold buffers.
+set held_width {2.5 3.5 11.5 2.5 11.5 2.5 11.5 2.5 11.5 2.5}
+
+# row ends
+# The read data of every row must come down to the first drop station under the ring's east end. The row ends stand
+# in the west part of the east strip, stepped down by a row: the top row's in the upper half of the golden row's
+# height, the golden row's in its lower half and the altref row's beside its own row, so that no hop has to climb
+# more than about 110 um.
+set middle_row [lindex $ring_y 1]
+set row_end_heights [dict create \
+  0 [list [expr {$middle_row + 24}] [expr {$middle_row + $ring_height - $halo_y}]] \
+  1 [list [expr {$middle_row + $halo_y}] [expr {$middle_row + 22}]] \
+  2 [list [expr {[lindex $ring_y 2] + $halo_y}] [expr {[lindex $ring_y 2] + $ring_height - $halo_y}]]]
+
 dict for {name insts} $members {
   regexp {row(\d)_(\w+)} $name -> row place
   set y0 [expr {[lindex $ring_y $row] + $halo_y}]
   set y1 [expr {[lindex $ring_y $row] + $ring_height - $halo_y}]
   if {$place eq "rowend"} {
-    set box [list [expr {$row_end_x + $halo_x}] $y0 [snap [expr {($row_end_x + $core_x1) / 2}] $site_width] $y1]
+    lassign [dict get $row_end_heights $row] y0 y1
+    set box [list [expr {$row_end_x + $halo_x}] $y0 [snap [expr {$row_end_x + 23.5}] $site_width] $y1]
   } else {
     regexp {channel(\d)} $place -> column
     set x1 [expr {[lindex $column_x $column] - $halo_x}]
@@ -187,11 +225,14 @@ dict for {name insts} $members {
 }
 
 # drop stations
-# The first drop stands under the ring at its east end, west of the east macros, and the second in the upper south
-# band 80 um further west. The boxes keep the row end to drop and the drop to drop hops within 160 um.
-set drop0_box [list [expr {$row_end_x - 60}] [expr {$ring_bottom - 11}] [expr {$east_x - $halo_x}] \
+# The first drop stands under the ring's east end below the row ends, and the second 80 um further west, so that
+# the row end to drop and drop to drop hops stay within 160 um. The compound unit's candidate registers, which the
+# second drop feeds, stand in a box beside it.
+set drop0_box [list [expr {$row_end_x - 46}] [expr {$ring_bottom - 15}] [expr {$row_end_x - $halo_x}] \
   [expr {$ring_bottom - $halo_y}]]
-set drop1_box [list [expr {$row_end_x - 140}] [expr {$ring_bottom - 20}] [expr {$row_end_x - 100}] \
+set drop1_box [list [expr {$row_end_x - 126}] [expr {$ring_bottom - 22}] [expr {$row_end_x - 86}] \
+  [expr {$ring_bottom - $halo_y}]]
+set compound_box [list [expr {$row_end_x - 196}] [expr {$ring_bottom - 35}] [expr {$row_end_x - 126.5}] \
   [expr {$ring_bottom - $halo_y}]]
 
 # credit stations
@@ -206,6 +247,7 @@ set credit_box1 [list [expr {$core_x0 + 0.47 * $core_width}] $credit_y0 [expr {$
 set held [dict create \
   drop0 [list $drop0_box {u_depth_ring\W+u_drop0\W}] \
   drop1 [list $drop1_box {u_depth_ring\W+u_drop1\W}] \
+  compound [list $compound_box {^u_compound\W+cand_pred\W}] \
   credit0 [list $credit_box0 {^u_egress\W+credit_station0\y}] \
   credit1 [list $credit_box1 {^u_egress\W+credit_station1\y}]]
 dict for {name entry} $held {

@@ -5,10 +5,16 @@ read_constraints
 set_wire_values
 set_repair_cells
 
+# ring bus registers at their bits' heights
+source flow/bus_plan.tcl
+place_ring_bus_registers
+
 # global placement
 # The cells fill about a quarter of the room between the macros, so a target density of 0.65 keeps the logic
 # together without crowding the channels.
 global_placement -timing_driven -density 0.65
+free_ring_bus_registers
+place_ring_read_chains
 
 # scan chains
 source flow/scan.tcl

@@ -7,7 +7,12 @@ set_wire_values
 
 # entry check
 # Detailed routing starts only from global routes whose timing is nearly met: setup within 3% of the period at the
-# slow corner and hold within 10 ps at either corner.
+# slow corner and hold within 10 ps at either corner. The constraints are read again on the estimated wires, so that
+# the port budgets count from the mean arrival of this tree. Read before any wire, they took another reference
+# register, and the gate read -22.1 ps at the east input dec_ready where the same routes read -7.1 ps and the
+# extracted layout met setup (run 015).
+estimate_parasitics -global_routing
+read_constraints_again
 estimate_parasitics -global_routing
 set setup [worst_slack -max -scene func_slow]
 set hold [tcl::mathfunc::min [worst_slack -min -scene func_fast] [worst_slack -min -scene func_slow]]

@@ -136,15 +136,6 @@ fix of every run that decided something.
      - as run 010
      - 0
      - 123,192 cells with 197 ties
-   * - 014
-     - c61e4cd
-     - synthesis, floorplan outline only
-     - +9 (estimate)
-     - 
-     - 
-     - 
-     - not run
-     - 15,861 (after scan swap)
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run
 with ``--record``; the sign-off command wrote it (run 013), and its record
@@ -182,6 +173,3 @@ Records
   registers that came early on extracted wires, the directed cases and
   planted faults of the second review round, and the whole sign-off of the
   new layout.
-- ``014-ring-two-columns.rst``: bus stations every two columns against the
-  bus hops, with the bench, the synthesis and the outline that the added
-  cells give.
