@@ -2,9 +2,11 @@ Design review
 =============
 
 The plan was reviewed against the requirements by readers who had no part in
-it, in two rounds. The first round read ordinary operation, limits and
+it, in three rounds. The first round read ordinary operation, limits and
 errors, and the budgets. The second read the plan's neighbor rule, framing
-recovery and register-port reset. Each row gives the failing case that was
+recovery and register-port reset. The third read the change that moved the
+ring's bus stations to every two columns (rows S4 to S14), from the
+requirements, the plan and the interface document alone. Each row gives the failing case that was
 shown, its severity, the fix now in the specification, and the test or run
 that covers it. The last column names the bench run (``+test=NAME``) or the
 run record in ``runs/``. Each case of the second round is also planted as the
@@ -180,3 +182,93 @@ faults check requires the named run to fail on it.
        ``reg_clk``, where a ``clk`` access outlasts a minimum ``reg_rst_n``
        and the idle report decides; fault ``busy_level_ignored`` (mutant 25
        caught, mutant 105 survives as argued in ``doc/plan.rst``)
+   * - S4
+     - Stations two macros apart do not bring the hops within 160 um by
+       themselves. Bit ``i`` at opposite corners of the channel 2 and
+       channel 4 boxes is 106.5 + 46.8 = 153.3 um apart before any repair
+       or routing, and run 013's hops were up to 286 um longer than their
+       stations' spacing.
+     - high
+     - Every write and read register of a ring bus stands at its bit's
+       height in each station and in the row end, the AND-OR cells of each
+       read chain at the same height, and the gaps between ring rows hold
+       no cells, so a repeater lands in a channel at its own height.
+     - bus-hop check on the placed and routed layout of run 016
+   * - S5
+     - The hops after the ring were not budgeted. The row end of the top
+       row stands 98 to 196 um from the first drop station, and one more
+       station would put the east pin register past edge 24 at
+       ``SATD_PIXELS`` = 16.
+     - high
+     - No station is added. The row-end registers stand at their bits'
+       heights, and the drop and source hops are measured and listed where
+       they miss.
+     - bus-hop check of run 016, hops by class
+   * - S6
+     - The hop from the last station to the row end is 74.5 to 125.5 um
+       across, up to 172 um with the height of the row.
+     - medium
+     - The row-end registers stand at their bits' heights in the west half
+       of the east strip.
+     - bus-hop check of run 016
+   * - S7
+     - One west copy of the command registers drives station 2 of all three
+       rows, about 160 um from the golden row to the top row's station.
+     - medium
+     - The copy stands in channel 1 of the golden row, about 55 um across
+       and at most 96 um up or down from station 2 of each row.
+     - bus-hop check of run 016 (hops from ``u_ring_west``), setup at SS
+   * - S8
+     - The source read waits one edge more, so a source write issued one
+       cycle after the read of the old word could reach the macro first.
+     - medium
+     - The read history in ``ingress``, which holds a source write back
+       until the reads ahead of it have reached the macros, grew from three
+       stages to four.
+     - ``workload`` and every bench run with stalls; fault
+       ``read_history_short`` (three stages), on which 10 of the 11 runs
+       failed
+   * - S9
+     - The latency figure was not defined as a count, so a bench that
+       counts both end cycles reads one more.
+     - medium
+     - The interface document counts it from the west transfer edge to the
+       east transfer edge: 23 cycles at 32 pixels, 24 at 16.
+     - ``workload`` (``latency_cycles``), ``scripts/sim16.sh``
+   * - S10
+     - A record that goes through the record memory takes two cycles more,
+       and after east backpressure records keep going through it while
+       ``dec_ready`` is 1.
+     - low
+     - The 24-cycle figure holds while ``dec_ready`` has been 1 since the
+       record buffer was last empty.
+     - ``backpressure``, which checks order and completeness; the latency
+       check is off during backpressure
+   * - S11
+     - About 1,626 more scan flops, about 590 um2, go into the outline that
+       is fixed since RTL freeze.
+     - medium
+     - The floorplan keeps the frozen core of 475.20 x 237.60 um. The
+       starting utilization of the new netlist in it is 63.1%, against the
+       62 +/- 1 of the floorplan check, and stands listed.
+     - floorplan check of run 016
+   * - S12
+     - The RTL freeze section still said the hops are mended in the
+       floorplan and that ``rtl/`` had not changed, while coverage, mutants
+       and faults were run on the old RTL.
+     - medium
+     - The section names the change and its reason. Coverage, mutants and
+       the faults check run again on the new RTL.
+     - sign-off bench, coverage, mutants and faults checks of run 016
+   * - S13
+     - The plan cited a run record that did not exist.
+     - medium
+     - Runs 014 and 016 are recorded in ``runs/``.
+     - ``runs/README.rst``
+   * - S14
+     - The plan gave a depth-2 node row's nodes as eight cycles apart. They
+       complete four cycles apart at 32 pixels.
+     - low
+     - Corrected to two, four and eight cycles for depths 3, 2 and 1,
+       doubled at 16.
+     - ``workload`` and ``golden``, which check every record

@@ -844,9 +844,12 @@ as for its 8 ``reg_clk`` cycles.
 Latency and throughput
 ----------------------
 
-With the source ahead and ``dec_ready`` held at 1, the last record of a
-depth leaves the east pins at most 24 cycles after the depth's last
-prediction beat is taken at the west pins. A superblock takes 512 cycles
+With the source ahead and ``dec_ready`` held at 1 since the record buffer
+was last empty, the last record of a depth leaves the east pins at most 24
+cycles after the depth's last prediction beat is taken at the west pins.
+The latency is counted from the ``clk`` edge that transfers the beat to the
+edge that transfers the record. It is 23 cycles at ``SATD_PIXELS`` = 32 and
+24 at 16. A superblock takes 512 cycles
 at ``SATD_PIXELS`` = 32, and 1,024 at 16, where ``pred_ready`` admits a
 beat every other cycle. A record that passes through the record memory
 instead of its bypass register takes at least two cycles more. While records

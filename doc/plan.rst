@@ -223,7 +223,9 @@ depth-3 reads of ``n - 1`` begin. A word is written once every four cycles
 and read once a cycle, so the fill does not overtake the reads in
 flow-through, and the source gains 128 cycles of slack. The write of word
 ``w`` also waits until the depth-3 read of word ``w`` of the old superblock
-has been issued, which matters only after a stall of the prediction stream.
+has reached the macro, which matters only after a stall of the prediction
+stream. ``ingress`` keeps a copy of the first four stages of the source
+buffer's read delay and holds the write back while such a read is in it.
 A source write takes a cycle in which the read is in the other bank or
 absent. The source read command is delayed in a short pipeline so that its
 data, after the read stations, reaches the distortion engine at edge 10
@@ -246,8 +248,8 @@ candidate, so ten transforms run every cycle. ``node_sums`` adds the two
 halves of each 8x8 block and accumulates larger nodes. Because the blocks
 come in raster order, a depth-2 node row keeps four accumulators and a
 depth-1 row two. A node is complete at the bottom half of its last block:
-depth-3 nodes every two cycles, a depth-2 node row's four nodes eight
-cycles apart.
+depth-3 nodes every two cycles, depth-2 nodes every four and depth-1 nodes
+every eight, twice that at ``SATD_PIXELS`` = 16.
 
 Decision recurrence
 ~~~~~~~~~~~~~~~~~~~
@@ -503,31 +505,49 @@ route on M2 to M7, and the grid uses M8 and M9.
 Held placement
 ~~~~~~~~~~~~~~
 
-The 160 um hop limit leaves about 69 um over the 91 um between stations,
-so a bus register cannot stand just anywhere. The floorplan holds each
-station's command and read-data registers in a box in its channel, and
-those of the row end in a box east of column 9. The AND-OR tap of each
-column shares the station's box in channels 2, 4, 6 and 8. A box keeps every
-other cell out and leaves the west side of its channel to the write-bus
-repeaters and the column decode.
+The 160 um hop limit leaves about 69 um over the 91 um between stations
+for the spread of a station's registers and the detours of repair and
+routing. The floorplan holds each station's command and read-data
+registers in a box in its channel, 11.5 um wide and the height of the row,
+and those of the row end in a box in the east strip. The AND-OR tap of each
+column shares the station's box in channels 2, 4, 6 and 8, and has a 2.5 um
+box of its own in the other channels. A box keeps every other cell out and
+leaves the west side of its channel to the write-bus repeaters and the
+column decode.
 
-- The row ends stand one above the other in the east strip, which holds no
-  macro.
-- The first drop station stands under the ring at its east end, west of
-  the east macros, and the second in the upper south band 80 um further
-  west.
+Within its box each bus register stands at its bit's height. Bit ``b`` of
+a row's write and read buses runs at the height of its prediction pin,
+``1 + (b + 0.5) x 44.8 / 256`` um above the row's lower edge, and its
+registers in the west pin column and in every station are placed in the
+cell row at that height before global placement and released to
+legalization after it. The AND-OR cells and inverters of each read chain
+are moved to the same height after global placement. A hop is then about
+as long as its stations are apart, and the 256 routes of a bus run side by
+side on M6 over the macros, 0.175 um a bit. The cell rows of the 2.16 um
+gaps between ring rows are taken out with their taps, so a repeater that
+repair puts over a macro is legalized into a channel at its own height,
+and not a macro's height away.
+
+- The row ends stand in the west 23 um of the east strip, stepped down by a
+  row: the top row's in the upper half of the golden row's height, the
+  golden row's in its lower half and the altref row's beside its own row.
+  Each keeps the order of its bits from bottom to top.
+- The first drop station stands under the ring's east end, below the row
+  ends, in a box 45 um wide. The second stands 80 um further west, and the
+  compound unit's candidate registers in a box beside it, so that the read
+  data reaches the compound stage in two hops of about 120 um.
 - The two credit stations stand at about one and two thirds of the way
   from egress to the scheduler.
 
 With the stations in channels 3, 6 and 9, three macros apart, the
 registers spread over the whole channel within a box, and the routed hops
-between ring stations reached 300 um (run 007) and 418 um (run 013), so the
-bus-hop target was missed. Holding the registers in bit slices, so that bit
-``i`` has the same place in every box along its bus, brought the longest
-placed hop to 154 to 176 um in four floorplans, but none of them routed,
-because channel 6 of the ring was the tightest place of the die (run 006).
-That floorplan was not kept, and the stations were moved to every two
-columns instead. No layout has been placed or routed with them yet.
+between ring stations reached 300 um (run 007) and 418 um (run 013).
+Holding the registers in bit slices brought the longest placed hop to 154
+to 176 um in four floorplans, none of which routed (run 006). Holding each
+register at its bit's height brought every straight hop between ring
+stations within 160 um, but the repeaters that legalization and repair
+placed in the crowded channels still led 2,848 hops over 160 um through
+their chains (run 014), so the stations were moved to every two columns.
 
 The project's bus-hop script measures every register-to-register route of
 these buses on the routed layout.

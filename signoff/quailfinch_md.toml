@@ -88,3 +88,7 @@ fails = "bench:run/test=reset_transfer,seed=8"
 [[fault]]
 patch = "tests/faults/busy_level_ignored.patch"
 fails = "bench:run/test=slow_clock,seed=12,clk_period_ns=10"
+
+[[fault]]
+patch = "tests/faults/read_history_short.patch"
+fails = "bench:run/test=workload,seed=1"
