@@ -96,15 +96,35 @@ module egress (
 
   // Ready is registered, so it promises room for a record taken in the next
   // cycle and for the one in the station, with no transfer at the pins.
-  logic [2:0] held_next;
+  // dec_ready comes late in the cycle (the east input budget), so the next
+  // ready is counted from registers alone for either level of dec_ready,
+  // and dec_ready only selects between the two. The kept wires hold that
+  // form through synthesis: a count through dec_ready left the path from
+  // the pin too long for setup and too short for hold at the same register.
+  function automatic logic room_left(input logic load, input logic valid, input logic empty,
+                                     input logic [1:0] count, input logic arriving, input logic taken);
+    logic       pop;
+    logic       push;
+    logic       valid_next;
+    logic [2:0] held;
+    pop = load && !empty;
+    push = arriving && !(load && empty);
+    valid_next = load ? (!empty || arriving) : valid;
+    held = 3'(valid_next) + 3'(count) + 3'(push) - 3'(pop) + 3'(taken);
+    return held <= 3'd2;
+  endfunction
 
-  assign held_next = 3'(dec_valid_next) + 3'(skid_count) + 3'(skid_push) - 3'(skid_pop) + 3'(take);
+  (* keep *) logic ready_if_taken;
+  (* keep *) logic ready_if_held;
+
+  assign ready_if_taken = room_left(1'b1, dec_valid, skid_empty, skid_count, station_valid, take);
+  assign ready_if_held = room_left(!dec_valid, dec_valid, skid_empty, skid_count, station_valid, take);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       out_ready <= 1'b0;
     end else begin
-      out_ready <= held_next <= 3'd2;
+      out_ready <= dec_ready ? ready_if_taken : ready_if_held;
     end
   end
 
