@@ -9,6 +9,14 @@ set_repair_cells
 # global route
 # Signals and clocks on M2 to M7, with M8 and M9 left to the grid. The route stops with an error where it overflows.
 global_route -congestion_report_file $build/groute_congestion.rpt -verbose
+
+# port budgets on the global routes
+# The constraints were read before any wire, and the port budgets then count from another reference register than
+# the route stage's entry check takes on the same routes (its reading at dec_ready moved from -22.1 to -7.1 ps on
+# that alone, run 015). They are read again on the estimated wires, so that the repair below mends the port paths
+# against the reference that the entry check judges.
+estimate_parasitics -global_routing
+read_constraints_again
 estimate_parasitics -global_routing
 foreach scene {func_slow func_fast shift_slow shift_fast} {
   puts [format "global route %s: setup %.1f ps (total %.1f ps), hold %.1f ps (total %.1f ps)" $scene \
