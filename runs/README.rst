@@ -194,6 +194,16 @@ fix of every run that decided something.
      - 0
      - 18,553.1
      - 123,192 with 197 ties
+   * - 018
+     - 30b57c2 (flow and RTL as 042a8ba)
+     - GDS, project's checks
+     - +5.4 (flow's extraction)
+     - 0
+     - +2.1 (flow's extraction, FF)
+     - 22.2% of the die over 100%, up to 121%, no overflow
+     - 0
+     - 17,423.1
+     - 104,804 with 197 ties
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run
 with ``--record``; the sign-off command wrote it (run 013), and its record
@@ -239,6 +249,10 @@ Records
   and scan order that took them from 14,725 to 1,762.
 - ``016-ring-two-columns.rst``: bus stations every two columns with the
   bus registers at their bits' heights, reviewed as an architecture change;
-  431 routed hops over 160 um, not adopted because of the east pin timing.
+  431 routed hops over 160 um, not adopted then because of the east pin
+  timing (adopted in run 018).
 - ``017-make-signoff.rst``: ``make signoff`` as one command from a fresh
   clone, ``SIGNOFF PASS`` on run 013's layout, with the bus hops listed.
+- ``018-stations-adopted.rst``: the station layout adopted, with the
+  egress ready select and the global-route reading that mend its east pin
+  timing; 560 routed hops over 160 um, by class.
