@@ -551,6 +551,9 @@ their chains (run 014), so the stations were moved to every two columns.
 
 The project's bus-hop script measures every register-to-register route of
 these buses on the routed layout.
+The `Quailfinch-MD bus plan <bus_plan.rst>`_ gives every bus with its
+stations, boxes, layers and cycles, and sets each hop's planned length
+against its longest routed hop.
 
 Clock, power and test
 ---------------------
