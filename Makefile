@@ -14,7 +14,7 @@ LAYOUT_SETUP := flow/setup.tcl tools/flow.mk
 HANDOFF_DIR := $(BUILD)/handoff
 ECO_DIR := $(FLOW_DIR)/eco
 
-.PHONY: synth floorplan place image early cts groute route final gds images handoff eco clean-flow FORCE
+.PHONY: synth floorplan place image early cts groute route final gds images handoff readback eco clean-flow FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -26,6 +26,7 @@ route final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 images: $(FLOW_DIR)/place.png $(FLOW_DIR)/final.png
 handoff: $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib $(HANDOFF_DIR)/$(TOP).gds
+readback: $(HANDOFF_DIR)/readback_slow.log $(HANDOFF_DIR)/readback_fast.log $(HANDOFF_DIR)/readback_lef.log
 eco: $(ECO_DIR)/final.odb
 
 # content stamps
@@ -121,6 +122,10 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(CONSTRAINTS) $(LAYOUT_SETUP
 	@mkdir -p $(HANDOFF_DIR)
 	$(call run_stage,views $*,$(HANDOFF_DIR)/$*.log,FLOW_BUILD=$(FLOW_DIR) FLOW_CORNER=$* FLOW_HANDOFF=$(HANDOFF_DIR) \
 	  $(LAYOUT) flow/handoff.tcl)
+
+# each view read back in a session of its own
+$(HANDOFF_DIR)/readback_%.log: $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib flow/readback.tcl
+	$(call run_stage,read back $*,$@,FLOW_HANDOFF=$(HANDOFF_DIR) FLOW_VIEW=$* FLOW_HOME=$(FLOW_HOME) $(LAYOUT) flow/readback.tcl)
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(HANDOFF_DIR)
