@@ -85,13 +85,25 @@ Timing budgets at the boundary
 
 Port delays count from the mean clock arrival at the block's registers.
 Every data port is registered at the pin, except ``dec_ready``, which also
-drives the load of the east pin register through one gate. The block is
+drives the load of the east pin register and the skid pointers through one
+gate, and selects the next ``out_ready`` between two values counted from
+registers. The block is
 closed with a BUFx4 driver on every input and 4 fF on every output (10 fF
 on ``dec_*``). Hold at the west inputs is close at the fast corner: with an
 ideal driver in place of the BUFx4, the hand-off session of run 013 reads
 -1.6 ps of hold at ``pred_data[592]``, so the level above must drive the
 west pins no faster than a BUFx4 does, or time that hold with its own
 drivers against the fast view.
+
+View figures
+------------
+
+The figures below are read from the views that ``make handoff`` writes, by
+the same script that writes the tables of the Quailfinch-MD results. They
+are what the views themselves hold, before the integrating level applies
+its own drivers and loads.
+
+.. include:: view_figures.rst
 
 Power
 -----

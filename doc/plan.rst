@@ -502,6 +502,14 @@ gives the figures of the first synthesis.
 West and east pins are on M4 and M6, the south pins on M5 and M7. Signals
 route on M2 to M7, and the grid uses M8 and M9.
 
+``dec_ready`` arrives 320 ps into the cycle and is the one data input that
+is not registered at its pin. It loads the east pin register and steps the
+skid pointers through one gate, and ``egress`` counts its next
+``out_ready`` from registers for either level of ``dec_ready``, which then
+only selects between the two. Counted through ``dec_ready``, that register
+missed setup on the long branch of its count and hold on the short one on
+the station layout of run 016 (run 018).
+
 Held placement
 ~~~~~~~~~~~~~~
 
