@@ -204,6 +204,16 @@ fix of every run that decided something.
      - 0
      - 17,423.1
      - 104,804 with 197 ties
+   * - 020
+     - 7f3d297 with ``020-record-box.patch`` applied, netlist of run 018
+     - detailed routing, final database, project's checks
+     - +6.9 (flow's extraction)
+     - 0
+     - +2.3 (flow's extraction, FF)
+     - 24.0% of the die over 100%, up to 121%, no overflow
+     - 0
+     - 17,597.2
+     - 109,469 with 197 ties
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run
 with ``--record``; the sign-off command wrote it (run 013), and its record
@@ -256,3 +266,6 @@ Records
 - ``018-stations-adopted.rst``: the station layout adopted, with the
   egress ready select and the global-route reading that mend its east pin
   timing; 560 routed hops over 160 um, by class.
+- ``020-record-box.rst``: the decision record registers held beside the
+  record buffer; 412 routed hops over 160 um, the best layout that meets
+  timing, kept as a patch until it is signed off.
