@@ -20,10 +20,10 @@ ci-flow:
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/place.def --out $(CI_OUT)/early
 
-# unrouted nets, router violations, illegal macros, unconnected supplies and slack of the routed layout,
-# each failing unless signoff/pending lists it
+# legal cell placement, unrouted nets, router violations, illegal macros, unconnected supplies and slack of the
+# routed layout, each failing unless signoff/pending lists it
 ci-layout: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,slack -j 8 --out $(CI_OUT)/layout
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack -j 8 --out $(CI_OUT)/layout
 
 # the project's own floorplan, scan, bus-hop, SLVT and four-state checks, each judged against the listed misses,
 # and each check's fault input
