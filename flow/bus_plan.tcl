@@ -2,7 +2,9 @@
 # Bit b of a ring row's write and read buses runs at the height of its prediction pin on the west edge, and its
 # registers in the west pin column and in every station stand in the cell row at that height. A hop is then about
 # as long as its stations are apart, and the routes of one bus run side by side over the macros. The row ends keep
-# the order of the bits within their own boxes.
+# the order of the bits within their own boxes. The two source read stations stand the same way, the first in the
+# channel between the second and third source macros and the second east of the fourth, bit b at the height that
+# bit b of a ring row takes in its row.
 
 proc ring_row_base {row} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -11,6 +13,15 @@ proc ring_row_base {row} {
     }
   }
   error "ring row $row has no macro in column 0"
+}
+
+proc source_base {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {u_source_buffer\W+u_buffer0_bank0\W+u_macro$} [$inst getName]]} {
+      return [ord::dbu_to_microns [lindex [$inst getLocation] 1]]
+    }
+  }
+  error "no source macro u_buffer0_bank0"
 }
 
 proc ring_bit_height {base bit} {
@@ -28,6 +39,8 @@ proc ring_bus_registers {} {
       lappend registers [list $inst $row $bit "row${row}_$place"]
     } elseif {[regexp {^u_ingress\W+ring_wr_data\W+(\d+)\W} $name -> index]} {
       lappend registers [list $inst [expr {$index / 256}] [expr {$index % 256}] west]
+    } elseif {[regexp {^u_source_buffer\W+u_src_station(\d)\W+data_out\W+(\d+)\W} $name -> station bit]} {
+      lappend registers [list $inst source $bit source_station$station]
     }
   }
   return $registers
@@ -46,9 +59,9 @@ proc place_ring_bus_registers {} {
   foreach cell_row [$block getRows] {
     dict set orients [lindex [$cell_row getOrigin] 1] [$cell_row getOrient]
   }
-  set bases {}
+  set bases [dict create source [source_base]]
   foreach row {0 1 2} {
-    lappend bases [ring_row_base $row]
+    dict set bases $row [ring_row_base $row]
   }
   set next_x [dict create]
   set placed 0
@@ -63,7 +76,7 @@ proc place_ring_bus_registers {} {
       }
       set box_x [[lindex [$region getBoundaries] 0] xMin]
     }
-    set y [ord::microns_to_dbu [ring_bit_height [lindex $bases $row] $bit]]
+    set y [ord::microns_to_dbu [ring_bit_height [dict get $bases $row] $bit]]
     if {[string match *rowend $place]} {
       set bounds [lindex [$region getBoundaries] 0]
       set y [expr {[$bounds yMin] + round(($bit + 0.5) * ([$bounds yMax] - [$bounds yMin] - $row_height) / 256.0)}]
@@ -81,7 +94,7 @@ proc place_ring_bus_registers {} {
     dict set next_x $key [expr {$x + [[$inst getMaster] getWidth] + 2 * $site_width}]
     incr placed
   }
-  puts "bus plan: $placed ring bus registers held at their bits' heights"
+  puts "bus plan: $placed bus registers held at their bits' heights"
 }
 
 proc free_ring_bus_registers {} {

@@ -142,26 +142,40 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # gaps between ring rows
 # A cell in the 2.16 um gap between two ring rows stands a macro's height away from the channels, and a repair
-# buffer legalized there took its bus hop up and down the row (run 014). The rows of the gaps are taken out with
-# their taps, so that such a buffer lands in a channel at its own height.
-set gap_rows 0
+# buffer legalized there took its bus hop up and down the row (run 014). Hard blockages keep cells out of each gap
+# row between its taps. The rows and taps stay: with the rows taken out, the legality check of the sign-off stopped
+# on the missing row indexes and gave no verdict (run 019), and a blockage over a tap fails the placement check.
+set gap_blockages 0
 for {set row 1} {$row < 3} {incr row} {
   set gap_y0 [ord::microns_to_dbu [expr {[lindex $ring_y $row] + $ring_height}]]
   set gap_y1 [ord::microns_to_dbu [lindex $ring_y [expr {$row - 1}]]]
   foreach cell_row [$block getRows] {
-    set y [lindex [$cell_row getOrigin] 1]
+    lassign [$cell_row getOrigin] row_x0 y
     if {$y < $gap_y0 || $y >= $gap_y1} continue
+    set row_x1 [[$cell_row getBBox] xMax]
+    set row_y1 [expr {$y + [[$cell_row getSite] getHeight]}]
+    set taken {}
     foreach inst [$block getInsts] {
       lassign [$inst getLocation] inst_x inst_y
-      if {$inst_y == $y && [string match TAPCELL* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-      }
+      if {$inst_y != $y || $inst_x < $row_x0 || $inst_x >= $row_x1} continue
+      lappend taken [list $inst_x [expr {$inst_x + [[$inst getMaster] getWidth]}]]
     }
-    odb::dbRow_destroy $cell_row
-    incr gap_rows
+    set x $row_x0
+    foreach span [lsort -integer -index 0 $taken] {
+      lassign $span start stop
+      if {$start > $x} {
+        create_blockage -region [list [um $x] [um $y] [um $start] [um $row_y1]]
+        incr gap_blockages
+      }
+      set x [expr {max($x, $stop)}]
+    }
+    if {$row_x1 > $x} {
+      create_blockage -region [list [um $x] [um $y] [um $row_x1] [um $row_y1]]
+      incr gap_blockages
+    }
   }
 }
-puts "ring gaps: $gap_rows rows taken out"
+puts "ring gaps: $gap_blockages blockages between the taps of the gap rows"
 
 # held groups
 # Cells of a group stay in its box.
@@ -244,7 +258,29 @@ set credit_box0 [list [expr {$core_x0 + 0.70 * $core_width}] $credit_y0 [expr {$
 set credit_box1 [list [expr {$core_x0 + 0.47 * $core_width}] $credit_y0 [expr {$core_x0 + 0.47 * $core_width + 8}] \
   [expr {$credit_y0 + 10}]]
 
+# decision record
+# The record registers stand beside the record buffer that they feed. Left free, 25 of them were placed near the cost
+# unit's compare logic, 261 um from the record buffer (run 018).
+set record_box [list [expr {$row_end_x - 26}] [expr {$core_y0 + 28}] [expr {$row_end_x - 14}] [expr {$core_y0 + 40}]]
+
+# first source read station
+# Its registers stand in the channel west of the third source macro, between the second and the third, so that
+# every macro's read pins lie within two macro widths of them. Left free, they spread over the four macros and
+# towards the compound unit (run 018). The box leaves the channel's east 3 um to the macro's pins.
+set source_station_box [list [snap_up [expr {[lindex $source_x 1] + $ring_width + $halo_x}] $site_width] \
+  [expr {$core_y0 + $halo_y}] [snap_down [expr {[lindex $source_x 2] - 3.0}] $site_width] \
+  [expr {$core_y0 + $ring_height - $halo_y}]]
+
+# second source read station
+# It stands just east of the fourth source macro, about halfway from the first station to the compound unit's box.
+set source_station1_x0 [snap_up [expr {[lindex $source_x 3] + $ring_width + $halo_x + 2.0}] $site_width]
+set source_station1_box [list $source_station1_x0 [expr {$core_y0 + $halo_y}] \
+  [snap_up [expr {$source_station1_x0 + 4.4}] $site_width] [expr {$core_y0 + $ring_height - $halo_y}]]
+
 set held [dict create \
+  source_station0 [list $source_station_box {^u_source_buffer\W+u_src_station0\W}] \
+  source_station1 [list $source_station1_box {^u_source_buffer\W+u_src_station1\W}] \
+  record [list $record_box {^u_cost_unit\W+record\W}] \
   drop0 [list $drop0_box {u_depth_ring\W+u_drop0\W}] \
   drop1 [list $drop1_box {u_depth_ring\W+u_drop1\W}] \
   compound [list $compound_box {^u_compound\W+cand_pred\W}] \

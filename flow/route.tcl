@@ -150,11 +150,12 @@ report_port_window after
 # repair on extracted wires
 # Paths that the global routes led round crowded places are repaired on the extracted layout, and the changed nets
 # are routed again. Each round that loses is taken back. The repair aims 5 ps above met in setup, because sign-off
-# read the west inputs about 1 ps slower than this extraction (run 011), and 2 ps above met in hold, where the
-# delay cells above left 0.1 ps in a trial on run 011's layout (run 012).
+# read the west inputs about 1 ps slower than this extraction (run 011), and 5 ps above met in hold, because sign-off
+# read 2.8 ps less hold than this extraction between two clock-gate subtrees of the source read and the compound
+# unit (run 019).
 set_repair_cells
 bar_slvt
-set left [repair_on_extracted_wires $platform/rcx_patterns.rules $build/route_drc.rpt 5 2]
+set left [repair_on_extracted_wires $platform/rcx_patterns.rules $build/route_drc.rpt 5 5]
 puts "repaired route: $left markers left"
 report_port_window repaired
 
