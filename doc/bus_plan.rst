@@ -18,7 +18,7 @@ with their instances and floorplan boxes, the layers it is planned on, the
 edge at which each station registers a depth's last beat, and each hop's
 planned length. The measured figures are generated from a routed layout by
 ``scripts/bus_plan_figures.py`` and included at the end, and they are those
-of run 018. The stations every two columns, the bit heights and the
+of run 021. The stations every two columns, the bit heights and the
 stepped row ends are described in the plan (Floorplan, Held placement) and
 were reached in runs 014 and 016.
 
@@ -28,8 +28,9 @@ Floorplan
 Coordinates are in um from the lower left corner of the die, which is
 479.52 x 241.92 um with its core from (2.16, 2.16) to (477.36, 239.76).
 Instance names are written with ``/`` between levels of hierarchy. The
-figures of this section are those of the floorplan script and are the same
-in the layouts of runs 016 and 018.
+figures of this section are those of the floorplan script in run 021. The
+source station and record boxes came with that run, and the rest is as in
+runs 016 and 018.
 
 The ring macros are ``fakeram7_64x256`` macros of 33.25 x 46.80 um,
 unrotated, with their pins on the west edge. Column ``c`` holds slot ``c
@@ -166,10 +167,22 @@ below the ring stays short.
      - ``u_egress/credit_station1``
      - 225.504 to 233.504
      - 66.16 to 76.16
+   * - ``source_station0``
+     - ``u_source_buffer/u_src_station0``
+     - 85.266 to 89.694
+     - 2.70 to 48.42
+   * - ``source_station1``
+     - ``u_source_buffer/u_src_station1``
+     - 169.776 to 174.204
+     - 2.70 to 48.42
+   * - ``record``
+     - the ``u_cost_unit/record`` registers
+     - 420.944 to 432.944
+     - 30.16 to 42.16
 
-The west pin registers, the source read path, the cost unit, the record
-buffer, ``u_egress`` apart from its credit stations and the compound unit
-apart from ``cand_pred`` have no box.
+The west pin registers, the source read delay and select, the rest of the
+cost unit, the record buffer, ``u_egress`` apart from its credit stations
+and the compound unit apart from ``cand_pred`` have no box.
 
 Bit heights
 ~~~~~~~~~~~
@@ -178,7 +191,9 @@ Bit ``b`` of row ``r``'s write and read buses runs at ``y_r + 1 + (b +
 0.5) x 0.175`` um, the height of its ``pred_data`` pin on the west edge. Its
 pin register and its registers in every station are placed in the cell row
 at that height before global placement, side by side from two sites inside
-the west side of the box, and released to legalization after it. The west
+the west side of the box, and released to legalization after it. The
+registers of both source read stations stand the same way, bit ``b`` at
+``2.16 + 1 + (b + 0.5) x 0.175`` um over the source macros' lower edge. The west
 pin registers start six sites from the core's west edge. The AND-OR cells
 and inverters of each tap are moved to the same height after global
 placement. A row end keeps the order of the bits within its own box, bit
@@ -469,8 +484,9 @@ The four source macros stand along the south edge at y = 2.16, each with an
 a 6-bit address) leaves the scheduler's own registers at edge 2 and waits
 in a five-stage delay, so the macro reads at edge 8. The select register
 remembers which macro was read, and two 256-bit bus stations bring the
-word to the compound stage beside the predictions. None of these stages
-has a box, so their hops are not planned.
+word to the compound stage beside the predictions. The two stations stand
+in boxes with each register at its bit's height, and the other stages are
+free.
 
 .. list-table::
    :header-rows: 1
@@ -499,12 +515,12 @@ has a box, so their hops are not planned.
      - 1
    * - source read station 0
      - ``u_source_buffer/u_src_station0``
-     - none
+     - ``source_station0``
      - 9
      - 1
    * - source read station 1
      - ``u_source_buffer/u_src_station1``
-     - none
+     - ``source_station1``
      - 10
      - 1
    * - compound source register
@@ -530,8 +546,8 @@ the east pin register (``u_egress/dec_data``, with its two-entry skid
 buffer) at edge 23, and it is transferred at the next edge at which
 ``dec_ready`` is 1. The ``dec_*`` pins sit on the east edge between y =
 112.96 and 128.96, alternately on M4 and M6. ``out_ready`` returns from
-egress to the record buffer from a register. None of these stages has a
-box.
+egress to the record buffer from a register. The record registers stand
+in a box beside the record buffer, and the other stages are free.
 
 .. list-table::
    :header-rows: 1
@@ -543,7 +559,7 @@ box.
      - cycles
    * - cost unit record
      - ``u_cost_unit/record``, ``rec_valid``
-     - none
+     - ``record`` (``record`` only)
      - 20
      - 1
    * - record buffer bypass
@@ -702,14 +718,17 @@ last empty.
 Measured figures
 ----------------
 
-The figures below come from the routed layout of run 018, which has the
+The figures below come from the routed layout of run 021, which has the
 floorplan of this plan. The totals over the hop script's buses are those
-that the hop script itself reports there, 560 hops over 160 um with the
-longest at 376.2 um, from a source macro to source read station 0. The ring
-rows keep 210 misses, and their largest class is the read of column 8 to
-its row end (86 hops). The source read bus (200 misses) and the hop from
-the cost unit to the record buffer (100 misses), whose registers have no
-box, miss far more often than in run 016, where the same generator finds
-431 misses in all, the longest 274.1 um.
+that the hop script itself reports there, 511 hops over 160 um with the
+longest at 327.5 um, from a source macro to source read station 0. Every
+hop but two meets the limit on the placement of that run, so the misses
+come from the routes and the repair: the global routes of run 021 have
+26.9% of the die over 100% of what detailed routing can fill, and the
+routed hops wind round it. The ring rows keep 316 misses, with the largest
+class the read of column 8 to its row end (81 hops), the drop 58 and the
+source read 137, and the decision records none. Run 018, without the
+source station and record boxes, had 560 misses, and run 016, without the
+egress change, 431.
 
 .. include:: bus_plan_figures.rst

@@ -531,10 +531,12 @@ cell row at that height before global placement and released to
 legalization after it. The AND-OR cells and inverters of each read chain
 are moved to the same height after global placement. A hop is then about
 as long as its stations are apart, and the 256 routes of a bus run side by
-side on M6 over the macros, 0.175 um a bit. The cell rows of the 2.16 um
-gaps between ring rows are taken out with their taps, so a repeater that
-repair puts over a macro is legalized into a channel at its own height,
-and not a macro's height away.
+side on M6 over the macros, 0.175 um a bit. Hard blockages between the taps
+of the 2.16 um gaps between ring rows keep cells out of the gaps, so a
+repeater that repair puts over a macro is legalized into a channel at its
+own height, and not a macro's height away. The gap rows themselves stay,
+because the sign-off's legality check stops on rows taken out of the middle
+of the core (run 019).
 
 - The row ends stand in the west 23 um of the east strip, stepped down by a
   row: the top row's in the upper half of the golden row's height, the
@@ -546,6 +548,12 @@ and not a macro's height away.
   data reaches the compound stage in two hops of about 120 um.
 - The two credit stations stand at about one and two thirds of the way
   from egress to the scheduler.
+- The two source read stations stand in boxes at the source macros' height,
+  the first in the channel between the second and third macros and the
+  second just east of the fourth, each register at the height that the same
+  bit takes in a ring row.
+- The 55 decision record registers of the cost unit stand in a box beside
+  the record buffer that they feed.
 
 With the stations in channels 3, 6 and 9, three macros apart, the
 registers spread over the whole channel within a box, and the routed hops
