@@ -214,6 +214,16 @@ fix of every run that decided something.
      - 0
      - 17,597.2
      - 109,469 with 197 ties
+   * - 021
+     - 2870e81, whose flow rebuilt the same layout from scratch at 8 threads
+     - GDS, hand-off views, project's checks
+     - +6.3 (flow's extraction)
+     - 0
+     - +5.0 (flow's extraction, FF)
+     - 26.9% of the die over 100%, up to 121%, no overflow
+     - 0
+     - 17,587.0
+     - 107,274 with 197 ties
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run
 with ``--record``; the sign-off command wrote it (run 013), and its record
@@ -269,3 +279,7 @@ Records
 - ``020-record-box.rst``: the decision record registers held beside the
   record buffer; 412 routed hops over 160 um, the best layout that meets
   timing, kept as a patch until it is signed off.
+- ``021-source-stations.rst``: the gap rows kept under blockages for the
+  sign-off's legality check, both source read stations and the record
+  registers in boxes, and 5 ps of hold in the route repair; 511 routed hops
+  over 160 um, the layout of the flow.
