@@ -89,11 +89,11 @@ drives the load of the east pin register and the skid pointers through one
 gate, and selects the next ``out_ready`` between two values counted from
 registers. The block is
 closed with a BUFx4 driver on every input and 4 fF on every output (10 fF
-on ``dec_*``). Hold at the west inputs is close at the fast corner: with an
-ideal driver in place of the BUFx4, the hand-off session of run 013 reads
--1.6 ps of hold at ``pred_data[592]``, so the level above must drive the
-west pins no faster than a BUFx4 does, or time that hold with its own
-drivers against the fast view.
+on ``dec_*``). The views are written without those drivers. On the views
+of run 021 the fast corner meets hold by 3.6 ps and the slow corner setup by
+7.0 ps with ideal drivers, so the level above needs no particular driver at
+the pins; it times the boundary with its own drivers against the views. On
+run 013's views the same reading was -1.6 ps of hold at ``pred_data[592]``.
 
 View figures
 ------------
