@@ -116,3 +116,18 @@ misses by up to 150, so a single trial does not rank two close floorplans.
 The project's checks pass on run 021's layout but for the bus hops
 (floorplan, scan with the shift through every chain, SLVT, the four-state
 reset checks), and its routed netlist is equivalent to the RTL.
+
+The sign-off command's placement and slack checks alone passed on run 021's
+layout (``signoff run ... -D layout=build/flowR21 --only placement,slack -j
+4``, 52 min)::
+
+    PASS  placement    4 of 4 items passed, 251 s
+    PASS  slack        36 of 36 items passed, 2860 s
+    figures: die_area_um2=1.1601e+05 core_area_um2=1.1291e+05 cell_area_um2=17587 period_ns=0.645
+             setup_slack_ns=0.010019 hold_slack_ns=0.003533
+
+Setup is +10.0 ps and hold +3.5 ps, estimates on the typical-only SRAM
+views. The whole sign-off has not run on this layout. ``make handoff`` and
+``make readback`` wrote and read back every view from it (views slow: setup
++7.0 ps, hold +8.3 ps; views fast: hold +3.6 ps, without drivers).
+

@@ -204,6 +204,16 @@ fix of every run that decided something.
      - 0
      - 17,423.1
      - 104,804 with 197 ties
+   * - 019
+     - 042a8ba, fresh clone, ``make signoff`` (layout identical to run 018)
+     - GDS, whole sign-off (``SIGNOFF FAIL``)
+     - +12.2 (sign-off, func SS)
+     - 0 (sign-off)
+     - -0.7 (sign-off, FF)
+     - as run 018
+     - 0
+     - 17,423 (sign-off)
+     - 104,804 with 197 ties
    * - 020
      - 7f3d297 with ``020-record-box.patch`` applied, netlist of run 018
      - detailed routing, final database, project's checks
@@ -276,6 +286,9 @@ Records
 - ``018-stations-adopted.rst``: the station layout adopted, with the
   egress ready select and the global-route reading that mend its east pin
   timing; 560 routed hops over 160 um, by class.
+- ``019-make-signoff-stations.rst``: ``make signoff`` from a fresh clone on
+  run 018's layout, ``SIGNOFF FAIL`` on legal placement, hold at FF and the
+  VDD drop, with their causes.
 - ``020-record-box.rst``: the decision record registers held beside the
   record buffer; 412 routed hops over 160 um, the best layout that meets
   timing, kept as a patch until it is signed off.
