@@ -127,7 +127,10 @@ layout (``signoff run ... -D layout=build/flowR21 --only placement,slack -j
              setup_slack_ns=0.010019 hold_slack_ns=0.003533
 
 Setup is +10.0 ps and hold +3.5 ps, estimates on the typical-only SRAM
-views. The whole sign-off has not run on this layout. ``make handoff`` and
+views. A second partial run on the same layout (``--only
+ir,grid,drc,clocks,electrical -j 8``) passed DRC (3 of 3 items, on 240 of
+the die's 1,200 windows), the grid (7 of 7) and the electrical checks (13
+of 13). The whole sign-off has not run on this layout. ``make handoff`` and
 ``make readback`` wrote and read back every view from it (views slow: setup
 +7.0 ps, hold +8.3 ps; views fast: hold +3.6 ps, without drivers).
 
