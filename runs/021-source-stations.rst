@@ -130,7 +130,10 @@ Setup is +10.0 ps and hold +3.5 ps, estimates on the typical-only SRAM
 views. A second partial run on the same layout (``--only
 ir,grid,drc,clocks,electrical -j 8``) passed DRC (3 of 3 items, on 240 of
 the die's 1,200 windows), the grid (7 of 7) and the electrical checks (13
-of 13). The whole sign-off has not run on this layout. ``make handoff`` and
+of 13). Its drop and clock checks had not ended when the session stopped
+(the drop analysis of VDD was still running after 1 h 40 min), so the VDD
+drop that failed on run 018's layout is not yet judged here. The whole
+sign-off has not run on this layout. ``make handoff`` and
 ``make readback`` wrote and read back every view from it (views slow: setup
 +7.0 ps, hold +8.3 ps; views fast: hold +3.6 ps, without drivers).
 
