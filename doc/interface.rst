@@ -652,9 +652,7 @@ them until ``reg_ack`` is 1. The unit then holds ``reg_ack`` at 1, with
 ``reg_rdata`` valid for a read, until it sees ``reg_req`` at 0, and then
 lowers ``reg_ack``. The next request may be raised once ``reg_ack`` is seen
 at 0. The requester lowers ``reg_req`` within three ``reg_clk`` cycles of
-seeing ``reg_ack`` at 1. A request held longer can be carried out a second
-time when ``rst_n`` falls between its acknowledge and the fall of
-``reg_req``. ``reg_we``, ``reg_addr`` and ``reg_wdata`` are ignored while
+seeing ``reg_ack`` at 1. ``reg_we``, ``reg_addr`` and ``reg_wdata`` are ignored while
 ``reg_req`` is 0 and during ``reg_rst_n``, and a read ignores ``reg_wdata``.
 Every access is carried out in ``clk`` in one cycle, except a cost table
 access during a conversion, which waits for it. An access takes
@@ -743,14 +741,20 @@ together, the ``reg_clk`` side has left its unknown state first (its reset
 reaches the logic within four ``reg_clk`` cycles, 16 ns, against the 20.6
 ns of the wait).
 
-``rst_n`` alone: a register request that the ``clk`` side has not taken
-when the reset reaches it stays waiting and is carried out after ``rst_n``
-ends, on the reset registers. A request that the ``clk`` side took before
-the reset reached it was carried out then, and the reset clears its effect.
-It is acknowledged all the same, and a read returns the value from before
-the reset. Which of the two outcomes an access meets depends on where the
-reset falls in its transfer, so software repeats every access that
-overlapped ``rst_n`` once ``rst_n`` has ended and ``reg_ack`` has
+``rst_n`` alone: a register request that the ``clk`` side has not carried
+out when the reset reaches it stays waiting and is carried out after
+``rst_n`` ends, on the reset registers. A request that the ``clk`` side
+carried out before the reset reached it is not carried out again, however
+long the requester holds ``reg_req``, and the reset clears its effect. It
+is acknowledged all the same, and a read returns the value from before the
+reset. The ``clk`` side keeps the record of a served request level through
+``rst_n`` and clears it only when it sees the level fall. A cost-table
+access is carried out in the table some cycles before the ``clk`` side
+records it, so one that the reset meets in between is carried out once more
+after the reset, with the same address and data. This leaves the table as
+one access would. Which of the two outcomes an access meets depends on
+where the reset falls in its transfer, so software repeats every access
+that overlapped ``rst_n`` once ``rst_n`` has ended and ``reg_ack`` has
 returned to 0.
 
 ``reg_rst_n`` alone: ``reg_ack`` is 0 from the reset until the port is
@@ -805,15 +809,11 @@ receiving clock, together with the resets.
        margin.
    * - fast ``clk``
      - ``reg_clk`` period at most 6.4 ``clk`` periods
-     - The ``clk`` side takes no request for 32 cycles after ``rst_n``,
-       about 35 ``clk`` cycles from the moment the reset clears an
-       acknowledge. This must outlast the ``reg_clk`` side's own reset at
-       power-up (five ``reg_clk`` cycles at most), so that no request is
-       taken from its unknown state. It must also outlast the fall of the
-       request level of an access whose acknowledge ``rst_n`` cut (five
-       ``reg_clk`` cycles when the requester lowers ``reg_req`` at the
-       first edge at which it sees ``reg_ack``), so that the access is not
-       carried out a second time.
+     - The ``clk`` side takes no request for 32 cycles after ``rst_n``
+       ends. This must outlast the ``reg_clk`` side's own reset at power-up
+       (five ``reg_clk`` cycles at most, 32 ``clk`` cycles at the limit), so
+       that no request is taken from its unknown state. An access that ``rst_n`` meets sets no limit, because
+       the ``clk`` side's record of the served level outlasts the reset.
 
 Over this range each minimum reset length, counted in its own clock, is
 the following length in the other clock.

@@ -310,6 +310,15 @@ when both levels are low, so a request left behind by ``reg_rst_n`` always
 completes on the ``clk`` side with its own fields before the next one. The
 address, data and direction flops have no reset for the same reason.
 
+The ``clk`` side's busy level and a done level, which records that the
+access of the present request level has been carried out, are not cleared
+by ``rst_n``. Both fall only when the ``clk`` side sees the request level
+low with no access open. After ``rst_n`` the ``clk`` side therefore takes
+again only a level whose access the reset cut, and acknowledges a level
+that it had already served without a second access. At power-up both
+levels are unknown until the request level arrives low, which it does within
+the 32-cycle restart wait.
+
 Unit interfaces
 ~~~~~~~~~~~~~~~
 
@@ -738,24 +747,12 @@ acknowledges it without carrying it out. Three mutants survive:
        edges before. The register therefore differs only if the level fell
        and rose again within two ``clk`` periods. After a reset the level
        stays low for at least eight ``reg_clk`` periods, which is more than
-       two ``clk`` periods anywhere in the supported clock ratios. The one
-       other case is a requester that holds ``reg_req``, after an
-       acknowledge that ``rst_n`` cut, until the ``clk`` side's restart
-       wait ends. There the design itself carries the acknowledged access
-       out a second time.
+       two ``clk`` periods anywhere in the supported clock ratios.
 
 Line and branch coverage of the twelve runs is 100% (1,096 lines, 494
 branches), with no exclusion, and the runs took 13.0 s of simulation
 together in the sign-off bench check of the commit that added
 ``slow_clock``.
-
-A requester that keeps ``reg_req`` high for four or more ``reg_clk`` cycles
-after ``rst_n`` ends, following an acknowledge that came before ``rst_n``,
-has its write carried out a second time after the ``clk`` side's restart
-wait. In a scratch run at the stated clocks a LAMBDA write then survived the
-reset. The interface document bounds the requester's response instead of
-the design guarding against it, and this stays a listed weakness of the
-register port. The bench does not drive such a requester.
 
 RTL freeze
 ----------
@@ -764,8 +761,23 @@ The RTL was frozen at the state of commit e4f1ebf, which the placement,
 clock-tree and routing runs 003 and 004 and the first whole sign-off were
 built from. From the freeze on, an RTL change needs a reason from a report,
 a review or a failing test, named in its commit, and CI runs line and
-branch coverage with the bench. The only change since is the ring's bus
-stations every two columns (commit c61e4cd). Its reason is the routed
-bus-hop check of run 013, which still found 4,600 hops over 160 um with
-the stations three macros apart.
+branch coverage with the bench. Three changes have been made since.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - the ring's bus stations every two columns (commit c61e4cd)
+     - the routed bus-hop check of run 013 found 4,600 hops over 160 um
+       with the stations three macros apart
+   * - ``out_ready`` counted from registers for either level of
+       ``dec_ready`` (commit 13fedaa)
+     - run 016's route entry check read -11.3 ps of hold and its routed
+       layout -0.5 ps of setup at ``out_ready``
+   * - the register port's busy and done levels kept through ``rst_n``
+     - a write of ``PROB[18]`` acknowledged just after ``rst_n`` fell was
+       carried out again after the reset when the requester lowered
+       ``reg_req`` two ``reg_clk`` cycles after seeing ``reg_ack``, so the
+       register read 0x5F where the reset value 0 was due
 

@@ -140,16 +140,17 @@ module register_port (
 
   // clk side
   logic [4:0] restart_wait;
+  logic       access_open;
+  logic       done_level;
   logic       start;
+  logic       served_again;
 
-  assign start = !busy_level && req_sync && restart_wait == 5'd31;
+  assign start = req_sync && !done_level && !access_open && !ack_level && restart_wait == 5'd31;
 
-  // After core_rst_n the clk side waits 32 cycles (20.6 ns) before it takes a
+  // After rst_n the clk side waits 32 cycles (20.6 ns) before it takes a
   // request. When both resets start together from an unknown state, the reg_clk
   // side reaches its own reset only after four reg_clk edges, and its request
-  // level means nothing until then. The wait also lets req_level fall after an
-  // acknowledge that the reset cut short, so the access is not carried out
-  // twice over the next request, and keeps held_rdata steady meanwhile.
+  // level means nothing until then.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       restart_wait <= 5'd0;
@@ -158,20 +159,46 @@ module register_port (
     end
   end
 
+  // busy_level and done_level record that the clk side has taken and carried
+  // out the present request level. rst_n leaves both alone, so that a level
+  // whose access was carried out before the reset is acknowledged once more
+  // without a second access, and one whose access the reset cut is taken
+  // again. They fall only when req_sync is seen low with no access open,
+  // which at power-up happens within the restart wait.
+  assign served_again = done_level && !access_open && !ack_level && req_sync && restart_wait == 5'd31;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      busy_level <= 1'b1;
+    end else if (!req_sync && !access_open) begin
+      busy_level <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_open && acc_done) begin
+      done_level <= 1'b1;
+    end else if (!req_sync) begin
+      done_level <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      busy_level <= 1'b0;
+      access_open <= 1'b0;
       ack_level <= 1'b0;
       acc_valid <= 1'b0;
     end else begin
       acc_valid <= start;
       if (start) begin
-        busy_level <= 1'b1;
-      end else if (busy_level && !ack_level && acc_done) begin
+        access_open <= 1'b1;
+      end else if (access_open && acc_done) begin
+        access_open <= 1'b0;
+        ack_level <= 1'b1;
+      end else if (served_again) begin
         ack_level <= 1'b1;
       end else if (ack_level && !req_sync) begin
         ack_level <= 1'b0;
-        busy_level <= 1'b0;
       end
     end
   end
@@ -186,7 +213,7 @@ module register_port (
   end
 
   always_ff @(posedge clk) begin
-    if (busy_level && !ack_level && acc_done) begin
+    if (access_open && acc_done) begin
       held_rdata <= acc_rdata;
     end
   end
