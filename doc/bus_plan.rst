@@ -712,8 +712,7 @@ station 1's beat.
 
 A record that passes through the record memory instead of the bypass
 register takes at least two cycles more. The interface document therefore
-states the latency for ``dec_ready`` held at 1 since the record buffer was
-last empty.
+states the latency for records that take the bypass register.
 
 Measured figures
 ----------------

@@ -240,8 +240,8 @@ faults check requires the named run to fail on it.
        and after east backpressure records keep going through it while
        ``dec_ready`` is 1.
      - low
-     - The 24-cycle figure holds while ``dec_ready`` has been 1 since the
-       record buffer was last empty.
+     - The 24-cycle figure is stated for flow-through, with the records in
+       the bypass register.
      - ``backpressure``, which checks order and completeness; the latency
        check is off during backpressure
    * - S11

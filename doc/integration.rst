@@ -84,13 +84,20 @@ Timing budgets at the boundary
      - register port, on ``reg_clk``
 
 Port delays count from the mean clock arrival at the block's registers.
-Every data port is registered at the pin, except ``dec_ready``, which also
-drives the load of the east pin register and the skid pointers through one
-gate, and selects the next ``out_ready`` between two values counted from
-registers. The block is
-closed with a BUFx4 driver on every input and 4 fF on every output (10 fF
-on ``dec_*``). The views are written without those drivers. On the views
-of run 021 the fast corner meets hold by 3.6 ps and the slow corner setup by
+Every data port is registered at the pin. Four inputs also reach logic
+ahead of a register:
+
+- ``dec_ready`` drives the load of the east pin register and the skid
+  pointers through one gate, and selects the next ``out_ready`` between two
+  values counted from registers.
+- ``pred_valid`` forms ``pred_take`` with ``pred_ready``, which selects the
+  next ``pred_ready`` and sets the ring's write and read commands.
+- ``src_valid`` and ``src_header[19:18]`` form the framing check, which
+  feeds the ready, source beat count and header registers.
+
+The block is closed with a BUFx4 driver on every input and 4 fF on every
+output (10 fF on ``dec_*``). The views are written without those drivers.
+On the views of run 021 the fast corner meets hold by 3.6 ps and the slow corner setup by
 7.0 ps with ideal drivers, so the level above needs no particular driver at
 the pins; it times the boundary with its own drivers against the views. On
 run 013's views the same reading was -1.6 ps of hold at ``pred_data[592]``.

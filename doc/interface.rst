@@ -15,10 +15,18 @@ Ports
 
 All signals are active high unless the name ends in ``_n``. Inputs are
 registered at the pins, and every output comes straight from a flip-flop.
-The one exception is ``dec_ready``, which also drives the load enable of the
-east pin register and its skid pointers through one gate, because a record
-is transferred at the edge at which ``dec_valid`` and ``dec_ready`` are both
-1. Its 320 ps budget leaves about 300 ps for that gate and its 70 loads.
+Four inputs also reach logic ahead of a register:
+
+- ``dec_ready`` drives the load enable of the east pin register and its
+  skid pointers through one gate, because a record is transferred at the
+  edge at which ``dec_valid`` and ``dec_ready`` are both 1. Its 320 ps
+  budget leaves about 300 ps for that gate and its 70 loads.
+- ``pred_valid`` forms ``pred_take`` with ``pred_ready``, which selects the
+  next ``pred_ready`` and sets the ring's write command and, at
+  ``SATD_PIXELS`` = 32, whether the read of the same cycle waits.
+- ``src_valid`` and bits 19 (``start``) and 18 (``frame_start``) of
+  ``src_header`` form the framing check, which feeds both readies, the
+  source beat count, the header valid and ``STATUS.FRAMING_ERROR``.
 
 .. list-table::
    :header-rows: 1
@@ -268,11 +276,14 @@ of its own, so the lookahead and final passes of a frame never interleave.
 The first superblock after ``rst_n`` must be a frame start.
 
 A superblock's source should be offered ahead of its predictions. The block
-can hold the source of at most two superblocks, and it takes the source of
+can hold the source of at most two superblocks. It takes the source of
 superblock ``n + 1`` from the moment that the depth-3 reads of superblock
-``n - 1`` begin, which is up to one superblock and a quarter ahead of
-superblock ``n + 1``'s predictions. The latency figure below holds when the
-source is that far ahead.
+``n - 1`` begin, and up to five beats of it earlier, into its input
+registers. In flow-through that moment is one superblock and a quarter
+ahead of superblock ``n + 1``'s predictions, and every further beat that
+the ring holds unread brings it one beat closer. No read waits for the
+source when the source is offered from that moment on without a gap, and
+the latency figures below assume this.
 
 Framing error
 ~~~~~~~~~~~~~
@@ -282,9 +293,10 @@ at any count but 0, a beat with ``start`` clear at count 0, or a first
 superblock after ``rst_n`` without ``frame_start``. On a framing error the
 unit sets ``STATUS.FRAMING_ERROR``, takes the offending beat and discards it,
 and holds both ``pred_ready`` and ``src_ready`` low from the fourth ``clk``
-edge after that beat at the latest until ``rst_n``.
-Superblocks whose predictions and source were complete before the error are
-decided and their records are sent. The unit does not resynchronize by
+edge after that beat at the latest until ``rst_n``. Beats taken after the
+offending beat are discarded, and a superblock that they complete is not
+decided. Superblocks whose predictions and source were complete before the
+error are decided and their records are sent. The unit does not resynchronize by
 itself, because the prediction stream is framed by count alone and could
 not be paired again with its source. Software recovers by reading the
 status, asserting ``rst_n`` and restarting both streams at a frame start.
@@ -447,9 +459,9 @@ Cho, Kim, Yoo and Chung, "Sign-Extension Overhead Reduction by
 Propagated-Carry Selection", section III: the partial products of weight
 2^15 are counted, and the constant 4 is the rounded expectation of the
 lower columns (3.5 for uniform bits) plus the rounding half. ``Q - L * B /
-65536`` lies between -5.5 and +2, and ``Q(0, B)`` is 2, so a zero lambda
-still charges 2 for each bit. The scaled costs are ``S[i][v] = Q(lambda,
-B[i][v])``.
+65536`` lies between -5.5 - 2^-16 and +2, and ``Q(0, B)`` is 2, so a
+zero lambda still charges 2 for each bit. The scaled costs are ``S[i][v] =
+Q(lambda, B[i][v])``.
 
 With contexts ``cm`` (comp_mode), ``cr`` (comp_ref), ``p1`` and ``p2`` for
 the node, the rate of each candidate is:
@@ -582,7 +594,8 @@ Registers
 ---------
 
 ``reg_addr`` is a word address. Reads of unlisted addresses return 0, and
-writes to them or to read-only fields are ignored. Every field is reset by
+writes to them or to read-only fields are ignored. Bits outside the listed
+fields read 0, and writes to them are ignored. Every field is reset by
 ``rst_n``, except the cost table, which is memory and keeps its contents.
 ``reg_rst_n`` resets no register.
 
@@ -670,10 +683,11 @@ until the frame-start superblock is the oldest one not yet released to its
 reads, which can be before its predictions arrive. It then copies the
 shadow set into the idle set in one cycle (the commit), clears ``ARM``,
 and looks up the 40 bit costs of the new set in the cost
-table, one probability a cycle. The frame-start superblock and all that
-follow it use the new set. Its first read waits for the commit, the
-lookup and the scaling of its costs, about 70 cycles in all. Nothing is
-drained.
+table, one probability a cycle. The lookup follows the commit at once, so a
+cost-table write made after ``ARM`` has been read as 0 reaches only later
+commits. The frame-start superblock and all that follow it use the new set.
+Its first read waits for the commit, the lookup and the scaling of its
+costs, about 70 cycles in all. Nothing is drained.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -730,7 +744,10 @@ the third edge of its clock after the pin falls, and the outputs that the
 logic drives are 0 from the fourth edge on. ``pred_ready``, ``src_ready``
 and ``dec_valid`` are 0 from the fourth ``clk`` edge after ``rst_n`` falls
 until at least the fourth edge after it rises, and ``reg_ack`` is 0 from
-the fourth ``reg_clk`` edge after ``reg_rst_n`` falls. Every superblock in flight is discarded, including
+the fourth ``reg_clk`` edge after ``reg_rst_n`` falls. ``pred_ready`` and
+``src_ready`` may be driven to 1 from the fourth edge after ``rst_n``
+rises, so the first beat can be transferred at the fifth. Every superblock
+in flight is discarded, including
 beats taken in the cycles before the reset reached the logic, and both
 streams must restart at a frame-start superblock. The first access to the
 port may be made in the first cycle after either reset ends. It is
@@ -844,17 +861,98 @@ as for its 8 ``reg_clk`` cycles.
 Latency and throughput
 ----------------------
 
-With the source ahead and ``dec_ready`` held at 1 since the record buffer
-was last empty, the last record of a depth leaves the east pins at most 24
-cycles after the depth's last prediction beat is taken at the west pins.
-The latency is counted from the ``clk`` edge that transfers the beat to the
-edge that transfers the record. It is 23 cycles at ``SATD_PIXELS`` = 32 and
-24 at 16. A superblock takes 512 cycles
-at ``SATD_PIXELS`` = 32, and 1,024 at 16, where ``pred_ready`` admits a
-beat every other cycle. A record that passes through the record memory
-instead of its bypass register takes at least two cycles more. While records
-keep arriving for the memory that is being read, the backlog drains at one
-record every two cycles, because the writes take every other cycle.
+The latency of a depth is counted from the ``clk`` edge that transfers its
+last prediction beat at the west pins to the edge that transfers its last
+record at the east pins. It depends on ``h``, the number of prediction
+beats that the ring holds unread just after that beat is written, the beat
+itself included. While the reads keep pace with the writes and the records
+take the bypass register of the record buffer, a depth takes 22 + ``h``
+cycles at ``SATD_PIXELS`` = 32 and 22 plus twice ``h`` at 16.
+
+In flow-through every beat is read in the cycle after its write and ``h``
+is 1, so the latency is 23 cycles at ``SATD_PIXELS`` = 32 and 24 at 16,
+within the 24-cycle limit. The block is in flow-through from ``rst_n`` on,
+and stays so while no read of the ring waits as prediction beats are taken.
+After such a wait it returns to flow-through once idle cycles of the
+prediction stream have brought ``h`` back to 1.
+
+The reads pause when the record buffer is full under east backpressure,
+when a frame start's commit is not done because ``ARM`` was set late, and
+when a source word has not been written. Each beat taken without a read in
+the same cycle then raises ``h`` by one, up to the limit below. Once the
+reads resume they keep pace with the writes, so ``h`` falls only in idle
+cycles of the prediction stream, by one for each write cycle in which no
+beat is taken (every cycle at 32 pixels and every other cycle at 16).
+
+``pred_ready`` is 1 in a cycle only if the ring held fewer than
+``LEAD_LIMIT`` unread beats at the edge that began it, a value below 2
+acting as 2. With a sender that never leaves a write cycle idle, ``h``
+therefore settles at ``LEAD_LIMIT`` - 1 at 32 pixels, where a read comes
+with every write, and at ``LEAD_LIMIT`` at 16, where the reads fall between
+the writes. It stops at 512 at 32 pixels and 513 at 16, so a
+``LEAD_LIMIT`` of 513 or more, the reset value included, acts as 513. The
+first beat of a depth waits for a free slot, and a slot is freed by the
+last read of its depth, so at most four depths are written beyond the one
+being read.
+
+At 32 pixels a read also waits a cycle when the write of the same cycle
+goes to its bank, which raises an even ``h`` by one while the write and the
+read are in one depth. A single idle cycle between beats therefore leaves
+an odd ``h`` as it was, and two in a row lower it by two. An odd
+``LEAD_LIMIT`` from 3 to 127 gives ``h`` = ``LEAD_LIMIT``, and
+``pred_ready`` then admits a beat only every other cycle while the write
+and the read are in one depth, until an idle cycle lowers ``h`` by one.
+
+After a pause of the reads long enough to reach the limit, every later
+depth takes the following number of cycles, until idle cycles of the
+prediction stream lower ``h``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LEAD_LIMIT``
+     - ``SATD_PIXELS`` = 32
+     - ``SATD_PIXELS`` = 16
+   * - 2 or less
+     - 23
+     - 26
+   * - 3
+     - 25
+     - 28
+   * - 4
+     - 25
+     - 30
+   * - 6
+     - 27
+     - 34
+   * - 8
+     - 29
+     - 38
+   * - 16
+     - 37
+     - 54
+   * - 32
+     - 53
+     - 86
+   * - 48
+     - 69
+     - 118
+   * - 112
+     - 133
+     - 246
+   * - 640 (reset value)
+     - 534
+     - 1,048
+
+After a pause only a ``LEAD_LIMIT`` of 2 or less keeps the latency within
+24 cycles at 32 pixels, and no value keeps it there at 16.
+
+A superblock takes 512 cycles at ``SATD_PIXELS`` = 32, and 1,024 at 16,
+where ``pred_ready`` admits a beat every other cycle. A record that passes
+through the record memory instead of its bypass register takes at least two
+cycles more. While records keep arriving for the memory that is being read,
+the backlog drains at one record every two cycles, because the writes take
+every other cycle.
 
 ``reg_rdata`` is defined only for reads, and ``dec_data`` only while
 ``dec_valid`` is 1. Neither has a reset, so both are unknown in four-state

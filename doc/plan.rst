@@ -511,11 +511,11 @@ gives the figures of the first synthesis.
 West and east pins are on M4 and M6, the south pins on M5 and M7. Signals
 route on M2 to M7, and the grid uses M8 and M9.
 
-``dec_ready`` arrives 320 ps into the cycle and is the one data input that
-is not registered at its pin. It loads the east pin register and steps the
-skid pointers through one gate, and ``egress`` counts its next
-``out_ready`` from registers for either level of ``dec_ready``, which then
-only selects between the two. Counted through ``dec_ready``, that register
+``dec_ready`` arrives 320 ps into the cycle and is one of the four inputs
+that reach logic ahead of a register (interface document, Ports). It loads
+the east pin register and steps the skid pointers through one gate, and
+``egress`` counts its next ``out_ready`` from registers for either level of
+``dec_ready``, which then only selects between the two. Counted through ``dec_ready``, that register
 missed setup on the long branch of its count and hold on the short one on
 the station layout of run 016 (run 018).
 
@@ -605,12 +605,13 @@ at SS (runs 011 and 012). The route stage therefore measures every port
 register on its extraction and gives each leaf whose port registers come
 more than 22 ps early one delay cell in front of those registers alone
 (eleven cells for 29 registers on the layout of run 013), and the repair
-that follows keeps 2 ps of hold. The repair of the tree and global-route
-stages mends hold only at ends that miss it, and leaves ends that meet hold
-as they are, which kept 1,762 hold buffers in the routed layout of run 015
-against 14,725 in run 013. Clock gates are instantiated per
-pipeline group, enabled by the beat valid, with their test enable on
-``scan_en``. Gated registers carry no reset.
+that follows aims 5 ps above met in hold, because sign-off read 2.8 ps less
+hold than the route stage's extraction (run 019). The repair of the tree
+and global-route stages mends hold only at ends that miss it, and leaves
+ends that meet hold as they are, which kept 1,762 hold buffers in the
+routed layout of run 015 against 14,725 in run 013. Clock gates are
+instantiated per pipeline group, enabled by the beat valid, with their
+test enable on ``scan_en``. Gated registers carry no reset.
 
 The grid is a mesh on M8 and M9, with the cell rails on M1 and M2 and via
 stacks onto the macros' M4 rails. The macros are taken at 2.5 mW for each

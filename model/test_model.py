@@ -30,14 +30,16 @@ class ScaledCost(unittest.TestCase):
 
     def test_error_bound(self):
         # the dropped columns below 2^15 are worth 0 to 7 units and the bias adds 1.5 to 2
+        # the two pairs that reach the lower bound come first, then random ones
         rng = random.Random(3)
-        for _ in range(20000):
-            lam = rng.getrandbits(16)
-            bit_cost = rng.getrandbits(16)
+        pairs = [(65535, 32767), (32767, 65535)]
+        pairs += [(rng.getrandbits(16), rng.getrandbits(16)) for _ in range(20000)]
+        for lam, bit_cost in pairs:
             error = scaled_cost(lam, bit_cost) - lam * bit_cost / 65536
-            self.assertGreaterEqual(error, -5.5)
+            self.assertGreaterEqual(error, -5.5 - 2 ** -16)
             self.assertLessEqual(error, 2)
             self.assertLessEqual(scaled_cost(lam, bit_cost), 65529)
+        self.assertEqual(scaled_cost(65535, 32767) - 65535 * 32767 / 65536, -5.5 - 2 ** -16)
 
 
 class Candidates(unittest.TestCase):
