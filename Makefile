@@ -12,6 +12,7 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 LAYOUT_SETUP := flow/setup.tcl tools/flow.mk
 
 HANDOFF_DIR := $(BUILD)/handoff
+TIMING_VIEWS := $(foreach corner,slow fast,$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_shift_$(corner).lib)
 ECO_DIR := $(FLOW_DIR)/eco
 
 .PHONY: synth floorplan place image early cts groute route final gds images handoff readback eco clean-flow FORCE
@@ -25,8 +26,8 @@ groute: $(FLOW_DIR)/groute.odb
 route final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 images: $(FLOW_DIR)/place.png $(FLOW_DIR)/final.png
-handoff: $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib $(HANDOFF_DIR)/$(TOP).gds
-readback: $(HANDOFF_DIR)/readback_slow.log $(HANDOFF_DIR)/readback_fast.log $(HANDOFF_DIR)/readback_lef.log
+handoff: $(TIMING_VIEWS) $(HANDOFF_DIR)/$(TOP).gds
+readback: $(foreach view,slow fast shift_slow shift_fast lef,$(HANDOFF_DIR)/readback_$(view).log)
 eco: $(ECO_DIR)/final.odb
 
 # content stamps
@@ -116,16 +117,28 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/merge_gds.py
 	  --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(STREAM_LEFS) --gds $(STREAM_CELLS) --allow-empty '^fakeram' --out $@)
 
 # hand-off views
-# Each corner's timing view and parasitics come from a session that has read that corner alone. The slow session
-# also writes the abstract, the netlist and the constraints of both modes.
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(CONSTRAINTS) $(LAYOUT_SETUP) flow/handoff.tcl
+# Each corner's timing views of both modes and its parasitics come from a session that has read that corner alone.
+# The slow session also writes the abstract, the netlist and the constraints of both modes.
+define view_session
 	@mkdir -p $(HANDOFF_DIR)
-	$(call run_stage,views $*,$(HANDOFF_DIR)/$*.log,FLOW_BUILD=$(FLOW_DIR) FLOW_CORNER=$* FLOW_HANDOFF=$(HANDOFF_DIR) \
-	  $(LAYOUT) flow/handoff.tcl)
+	$(call run_stage,views $(1),$(HANDOFF_DIR)/$(1).log,FLOW_BUILD=$(FLOW_DIR) FLOW_CORNER=$(1) \
+	  FLOW_HANDOFF=$(HANDOFF_DIR) $(LAYOUT) flow/handoff.tcl)
+endef
+
+VIEW_INPUTS := $(FLOW_DIR)/final.odb $(CONSTRAINTS) $(LAYOUT_SETUP) flow/handoff.tcl
+
+$(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_shift_slow.lib &: $(VIEW_INPUTS)
+	$(call view_session,slow)
+
+$(HANDOFF_DIR)/$(TOP)_fast.lib $(HANDOFF_DIR)/$(TOP)_shift_fast.lib &: $(VIEW_INPUTS)
+	$(call view_session,fast)
 
 # each view read back in a session of its own
-$(HANDOFF_DIR)/readback_%.log: $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib flow/readback.tcl
-	$(call run_stage,read back $*,$@,FLOW_HANDOFF=$(HANDOFF_DIR) FLOW_VIEW=$* FLOW_HOME=$(FLOW_HOME) $(LAYOUT) flow/readback.tcl)
+# The log is the target, so a failed read-back moves its log aside and runs again at the next call.
+$(HANDOFF_DIR)/readback_%.log: $(TIMING_VIEWS) flow/readback.tcl
+	@echo "read back $*: log in $@"
+	@FLOW_HANDOFF=$(HANDOFF_DIR) FLOW_VIEW=$* FLOW_HOME=$(FLOW_HOME) $(LAYOUT) flow/readback.tcl > $@ 2>&1 || \
+	  { tail -30 $@; mv $@ $@.failed; exit 1; }
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(HANDOFF_DIR)

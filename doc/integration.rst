@@ -21,8 +21,10 @@ Views
      - ``quailfinch_md.gds``
    * - abstract
      - ``quailfinch_md.lef``
-   * - timing, slow and fast corners
+   * - timing of mode ``func``, slow and fast corners
      - ``quailfinch_md_slow.lib``, ``quailfinch_md_fast.lib``
+   * - timing of mode ``shift``, slow and fast corners
+     - ``quailfinch_md_shift_slow.lib``, ``quailfinch_md_shift_fast.lib``
    * - netlist
      - ``quailfinch_md.v``
    * - parasitics, one for each view
@@ -31,12 +33,22 @@ Views
      - ``quailfinch_md_func.sdc``, ``quailfinch_md_shift.sdc``, written from
        ``constraints/func.sdc`` and ``constraints/shift.sdc``
 
-Each timing view is written in a session that has only its own corner
-loaded, because a view written with several corners loaded takes the slow
-clock-to-output and hides hold misses at the level above. Those sessions
-read the constraints without their ``set_driving_cell`` lines, so that the
-views do not count a driver into every arc, and the level above applies its
-own drivers.
+The two timing views of a corner are written in a session that has only
+that corner loaded, because a view written with several corners loaded takes
+the slow clock-to-output and hides hold misses at the level above. Those
+sessions read the constraints of both modes without their
+``set_driving_cell`` lines, so that the views do not count a driver into
+every arc, and the level above applies its own drivers. Each view has a
+library name of its own (the file name without ``.lib``), so the level
+above can read all four.
+
+The scan chains' hops into and out of the block must be timed against the
+shift views. In the func views ``scan_en`` is 0, so ``scan_out`` has no
+timing arc and ``scan_in`` no hold arc. The shift views give setup and hold
+at every ``scan_in`` bit and clock to output at every ``scan_out`` bit,
+each counted from the rising edge at the chain's clock pin (``reg_clk`` for
+chain 15, ``clk`` for the others). Their worst figures, read back from the
+views, are in the last table of this document.
 
 Outline and pins
 ----------------
@@ -82,6 +94,11 @@ Timing budgets at the boundary
      - 1.8 ns
      - 1.8 ns
      - register port, on ``reg_clk``
+   * - every port in mode ``shift``
+     - 3 ns
+     - 3 ns
+     - scan shift at 100 MHz, on ``clk`` (``reg_clk`` for the register
+       port and chain 15)
 
 Port delays count from the mean clock arrival at the block's registers.
 Every data port is registered at the pin. Four inputs also reach logic

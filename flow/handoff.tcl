@@ -7,26 +7,32 @@ set_wire_values
 
 # constraints of the views
 # The timing view would count the driving cell of each input into its arcs, so the constraints of the session leave
-# set_driving_cell out. The integrating level gives its own drivers.
+# set_driving_cell out. The integrating level gives its own drivers. The copies are private to the session, because
+# both corners' sessions can run at once.
 set ::clock_tree_built 1
 foreach mode {func shift} {
   set source [open constraints/$mode.sdc]
   set text [read $source]
   close $source
-  set copy [open $build/handoff_$mode.sdc w]
+  set copy [file tempfile copy_path handoff_$mode.sdc]
   puts $copy [regsub -all -line {^set_driving_cell .*$} $text ""]
   close $copy
-  read_sdc -mode $mode $build/handoff_$mode.sdc
+  read_sdc -mode $mode $copy_path
+  file delete $copy_path
   define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
 }
 set_scene func_$corner
 read_spef $build/final.spef
 
-# timing view and parasitics of this corner
-write_timing_model -scene func_$corner -library_name quailfinch_md_$corner $handoff/quailfinch_md_$corner.lib
+# timing views of both modes and the parasitics of this corner
+# scan_en at 0 leaves scan_out without arcs and scan_in without hold in the func view, so the chains' hops into and
+# out of the block are timed only by the shift view.
+foreach {mode library} [list func quailfinch_md_$corner shift quailfinch_md_shift_$corner] {
+  write_timing_model -scene ${mode}_$corner -library_name $library $handoff/$library.lib
+  puts [format "views %s %s: setup %.1f ps, hold %.1f ps" $mode $corner [worst_slack -max -scene ${mode}_$corner] \
+    [worst_slack -min -scene ${mode}_$corner]]
+}
 file copy -force $build/final.spef $handoff/quailfinch_md_$corner.spef
-puts [format "views %s: setup %.1f ps, hold %.1f ps" $corner [worst_slack -max -scene func_$corner] \
-  [worst_slack -min -scene func_$corner]]
 
 # abstract, netlist and constraints, once
 if {$corner eq "slow"} {

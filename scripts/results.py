@@ -78,6 +78,11 @@ def port_base(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
+def port_index(name):
+    found = re.search(r"\[(\d+)\]$", name)
+    return int(found.group(1)) if found else -1
+
+
 def table(title, header, rows):
     lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [header] + rows:
@@ -871,10 +876,10 @@ def insertion(liberty, clock):
     return figures
 
 
-def worst_constraint(liberty, pins, timing_type):
+def worst_constraint(liberty, pins, timing_type, clock="clk"):
     worst = None
     for pin in pins:
-        for arc in liberty.arcs(pin, timing_type, "clk"):
+        for arc in liberty.arcs(pin, timing_type, clock):
             for table in ("rise_constraint", "fall_constraint"):
                 if arc.find(table):
                     value = liberty.value(arc, table, IDEAL)
@@ -885,17 +890,17 @@ def worst_constraint(liberty, pins, timing_type):
     return worst
 
 
-def output_delays(liberty, pins, loads):
+def output_delays(liberty, pins, loads, clock="clk"):
     late, early, early_arcs = None, None, 0
     for pin in pins:
         if pin not in loads:
             raise Missing(f"the load of {pin} in the hand-off constraints")
         query = dict(IDEAL, total_output_net_capacitance=loads[pin])
-        arcs = liberty.arcs(pin, "rising_edge", "clk")
+        arcs = liberty.arcs(pin, "rising_edge", clock)
         plain = [arc for arc in arcs if "sdf_cond" not in arc.simple]
         conditioned = [arc for arc in arcs if "sdf_cond" in arc.simple]
         if len(plain) != 1:
-            raise Missing(f"one clock-to-output arc from clk to {pin} in {liberty.name}")
+            raise Missing(f"one clock-to-output arc from {clock} to {pin} in {liberty.name}")
         early_arc = conditioned[0] if conditioned else plain[0]
         early_arcs += bool(conditioned)
         slowest = max(liberty.value(plain[0], table, query) for table in ("cell_rise", "cell_fall"))
@@ -938,13 +943,64 @@ def read_lef(path):
     return (float(size.group(1)), float(size.group(2))), supplies, signal_pins
 
 
+def scan_clocks(liberty, pins):
+    clocks = {}
+    for pin in pins:
+        related = {arc.simple.get("related_pin") for arc in liberty.pin(pin).find("timing")
+                   if arc.simple.get("timing_type") in ("setup_rising", "rising_edge")}
+        if len(related) != 1:
+            raise Missing(f"one clock for the arcs of {pin} in {liberty.name} (it gives {sorted(related)})")
+        clocks.setdefault(related.pop(), []).append(pin)
+    return clocks
+
+
 def readback_lines(handoff, wanted):
     if not wanted:
         return None
     text = ""
-    for view in ("slow", "fast", "lef"):
+    for view in ("slow", "fast", "shift_slow", "shift_fast", "lef"):
         text += read_text(handoff / f"readback_{view}.log", f"the log of the {view} view read back") + "\n"
     return text
+
+
+def scan_readback(text, view, pins):
+    figures = {}
+    for pin, setup, hold, clock in re.findall(rf"^readback {view} (scan_in\[\d+\]): setup (-?[\d.]+) ps, "
+                                              rf"hold (-?[\d.]+) ps, to (\S+)$", text, re.M):
+        figures[pin] = (float(setup), float(hold), clock)
+    for pin, earliest, latest, clock in re.findall(rf"^readback {view} (scan_out\[\d+\]): clock to output "
+                                                   rf"(-?[\d.]+) ps earliest, (-?[\d.]+) ps latest, from (\S+)$",
+                                                   text, re.M):
+        figures[pin] = (float(earliest), float(latest), clock)
+    lacking = sorted(set(pins) - set(figures))
+    if lacking:
+        raise Missing(f"the read-back figures of {', '.join(lacking[:4])} in the {view} view's log")
+    search(rf"^readback {view}: setup and hold at {sum(pin.startswith('scan_in') for pin in pins)} scan inputs, "
+           rf"clock to output at {sum(pin.startswith('scan_out') for pin in pins)} scan outputs$", text,
+           f"the closing line of the {view} view's read-back")
+    return figures
+
+
+def agree(script, tool, what):
+    if abs(script - tool) > 0.06:
+        raise Missing(f"agreement on {what} between the view ({script:.2f} ps) and its read-back ({tool:.1f} ps)")
+
+
+def handoff_constraints(handoff, mode, scan_en):
+    what = f"the hand-off constraints of mode {mode}"
+    constraints = read_text(handoff / f"quailfinch_md_{mode}.sdc", what)
+    drivers = len(re.findall(r"^set_driving_cell\b", constraints, re.M))
+    loads = {port: float(value) for value, port in
+             re.findall(r"^set_load -pin_load ([\d.]+) \[get_ports \{([^}]+)\}\]", constraints, re.M)}
+    derates = {}
+    for side, value, cell in re.findall(r"^set_timing_derate (?:-cell_delay )?-(early|late) ([\d.]+)"
+                                        r"(?: \[get_lib_cells \{[^/}]*/([^}]+)\}\])?$", constraints, re.M):
+        derates[(cell, side)] = float(value)
+    if not loads:
+        raise Missing(f"the port loads of {what}")
+    if not re.search(rf"^set_case_analysis {scan_en} \[get_ports \{{scan_en\}}\]", constraints, re.M):
+        raise Missing(f"scan_en held at {scan_en} in {what}")
+    return drivers, loads, derate_text(derates, what)
 
 
 def view_document(arguments):
@@ -952,27 +1008,23 @@ def view_document(arguments):
     name = arguments.handoff_run
     views = {corner: Liberty(handoff / f"quailfinch_md_{corner}.lib", f"the {corner} timing view")
              for corner in ("slow", "fast")}
+    shift_views = {corner: Liberty(handoff / f"quailfinch_md_shift_{corner}.lib", f"the shift {corner} timing view")
+                   for corner in ("slow", "fast")}
+    libraries = [liberty.library.arguments[0] for liberty in list(views.values()) + list(shift_views.values())]
+    if len(set(libraries)) != len(libraries):
+        raise Missing(f"a library name of its own in each timing view (they give {', '.join(libraries)})")
     size, supplies, signal_pins = read_lef(handoff / "quailfinch_md.lef")
     sessions = {}
     for corner in ("slow", "fast"):
         log = read_text(handoff / f"{corner}.log", f"the log of the {corner} view session")
-        found = last(rf"^views {corner}: setup (-?[\d.]+) ps, hold (-?[\d.]+) ps$", log,
-                     f"the timing of the {corner} view session")
-        sessions[corner] = (float(found.group(1)), float(found.group(2)))
-    constraints = read_text(handoff / "quailfinch_md_func.sdc", "the hand-off constraints of mode func")
-    drivers = len(re.findall(r"^set_driving_cell\b", constraints, re.M))
-    loads = {port: float(value) for value, port in
-             re.findall(r"^set_load -pin_load ([\d.]+) \[get_ports \{([^}]+)\}\]", constraints, re.M)}
-    case = re.search(r"^set_case_analysis 0 \[get_ports \{scan_en\}\]", constraints, re.M)
-    derates = {}
-    for side, value, cell in re.findall(r"^set_timing_derate (?:-cell_delay )?-(early|late) ([\d.]+)"
-                                        r"(?: \[get_lib_cells \{[^/}]*/([^}]+)\}\])?$", constraints, re.M):
-        derates[(cell, side)] = float(value)
-    variation, macro_derate = derate_text(derates, "the hand-off constraints of mode func")
-    if not loads:
-        raise Missing("the port loads of the hand-off constraints")
-    if case is None:
-        raise Missing("scan_en held at 0 in the hand-off constraints of mode func")
+        for mode in MODES:
+            found = last(rf"^views {mode} {corner}: setup (-?[\d.]+) ps, hold (-?[\d.]+) ps$", log,
+                         f"the timing of mode {mode} in the {corner} view session")
+            sessions[(mode, corner)] = (float(found.group(1)), float(found.group(2)))
+    drivers, loads, (variation, macro_derate) = handoff_constraints(handoff, "func", 0)
+    shift_drivers, shift_loads, shift_derates = handoff_constraints(handoff, "shift", 1)
+    if shift_derates != (variation, macro_derate):
+        raise Missing("the same derates in the hand-off constraints of both modes")
 
     rows = []
     for corner, liberty in views.items():
@@ -981,6 +1033,10 @@ def view_document(arguments):
             rows.append([corner, literal(clock), f"{early:.1f}", f"{late:.1f}"])
     clock_text = table(f"Clock insertion from the clock pin in the timing views, {name}",
                        ["view", "clock", "earliest (ps)", "latest (ps)"], rows)
+    shift_insertion = max(abs(a - b) for corner in views for clock in CLOCKS
+                          for a, b in zip(insertion(views[corner], clock), insertion(shift_views[corner], clock)))
+    insertion_note = ("The shift views give the same insertion." if shift_insertion < 0.05 else
+                      f"The shift views give an insertion up to {shift_insertion:.1f} ps away from these.")
 
     rows = []
     lacking = set()
@@ -1009,6 +1065,44 @@ def view_document(arguments):
                        "east clock to output, earliest (ps)"], rows)
 
     rows = []
+    scan = {}
+    shift_early_note = []
+    pin_capacitances = set()
+    for corner, liberty in shift_views.items():
+        scan_in = sorted((pin for pin in liberty.pins if pin.startswith("scan_in[")), key=port_index)
+        scan_out = sorted((pin for pin in liberty.pins if pin.startswith("scan_out[")), key=port_index)
+        if not scan_in or len(scan_in) != len(scan_out):
+            raise Missing(f"as many scan inputs as scan outputs in {liberty.name}")
+        inputs, outputs = scan_clocks(liberty, scan_in), scan_clocks(liberty, scan_out)
+        for clock in CLOCKS:
+            if clock not in inputs:
+                continue
+            chains = [pin for pin in scan_out if pin.replace("scan_out", "scan_in") in inputs[clock]]
+            if sorted(outputs.get(clock, []), key=port_index) != chains:
+                raise Missing(f"the same clock at both ends of every chain on {clock} in {liberty.name}")
+            setup = worst_constraint(liberty, inputs[clock], "setup_rising", clock)
+            hold = worst_constraint(liberty, inputs[clock], "hold_rising", clock)
+            late, early, early_arcs = output_delays(liberty, chains, shift_loads, clock)
+            if early_arcs < len(chains):
+                shift_early_note.append(corner)
+            # The router's read-back counts the pin's own capacitance into the load, so the figures that it is held
+            # to are read at that sum.
+            pin_loads = {pin: shift_loads[pin] + float(liberty.pin(pin).simple["capacitance"]) * liberty.ff_per_unit
+                         for pin in chains}
+            checked = output_delays(liberty, chains, pin_loads, clock)
+            pin_capacitances |= {pin_loads[pin] - shift_loads[pin] for pin in chains}
+            scan[(corner, clock)] = (inputs[clock] + chains, setup[0], hold[0], checked[0][0], checked[1][0])
+            rows.append([corner, literal(clock), str(len(chains)), f"{setup[0]:.1f} ({literal(setup[1])})",
+                         f"{hold[0]:.1f} ({literal(hold[1])})", f"{late[0]:.1f} ({literal(late[1])})",
+                         f"{early[0]:.1f} ({literal(early[1])})"])
+        if set(inputs) - set(CLOCKS) or set(outputs) != set(inputs):
+            raise Missing(f"scan chains on clk and reg_clk alone, at both ends, in {liberty.name}")
+    scan_text = table(f"Worst setup and hold at ``scan_in`` and clock to output at ``scan_out`` in the shift views, "
+                      f"{name} (estimate)",
+                      ["view", "clock", "chains", "setup (ps)", "hold (ps)", "clock to output, latest (ps)",
+                       "clock to output, earliest (ps)"], rows)
+
+    rows = []
     for pin, supply in sorted(supplies.items()):
         layers = ", ".join(f"{layer} ({shapes} shapes)" for layer, shapes in sorted(supply["layers"].items()))
         widths = ", ".join(f"{width:g}" for width in sorted(supply["widths"]))
@@ -1018,10 +1112,11 @@ def view_document(arguments):
 
     load_values = sorted(set(loads.values()))
     east_loads = sorted({loads[pin] for pin in loads if EAST_OUTPUTS.match(pin)})
+    scan_loads = sorted({shift_loads[pin] for pin in shift_loads if pin.startswith("scan_out[")})
     conditions = [
-        f"The slow view's own session timed the block at {sessions['slow'][0]:+.1f} ps of setup and "
-        f"{sessions['slow'][1]:+.1f} ps of hold, and the fast view's at {sessions['fast'][0]:+.1f} ps and "
-        f"{sessions['fast'][1]:+.1f} ps.",
+        f"The slow view's own session timed the block at {sessions[('func', 'slow')][0]:+.1f} ps of setup and "
+        f"{sessions[('func', 'slow')][1]:+.1f} ps of hold, and the fast view's at "
+        f"{sessions[('func', 'fast')][0]:+.1f} ps and {sessions[('func', 'fast')][1]:+.1f} ps.",
         f"The constraints that the views were written from hold {drivers} ``set_driving_cell`` lines, so every "
         f"input is timed from an ideal edge and the integrating level gives its own drivers. They keep "
         f"{len(loads)} ``set_load`` lines ({', '.join(f'{value:g} fF' for value in load_values)}), and hold "
@@ -1034,21 +1129,44 @@ def view_document(arguments):
         f"is part of each.",
     ]
     if lacking:
-        conditions.append(f"The {len(lacking)} bits of ``scan_out`` carry no timing arc, since ``scan_en`` is 0 "
-                          f"in mode ``func``."
+        conditions.append(f"The {len(lacking)} bits of ``scan_out`` carry no timing arc in these views, since "
+                          f"``scan_en`` is 0 in mode ``func``."
                           if all(pin.startswith("scan_out") for pin in lacking)
                           else f"These outputs carry no timing arc: "
                                f"{', '.join(literal(pin) for pin in sorted(lacking))}.")
+    scan_inputs = [group for liberty in views.values() for pin, group in liberty.pins.items()
+                   if pin.startswith("scan_in[")]
+    if scan_inputs and all(not any(arc.simple.get("timing_type", "").startswith("hold") for arc in group.find("timing"))
+                           for group in scan_inputs):
+        conditions.append("``scan_in`` carries no hold arc either, and any setup arc that it has comes from the "
+                          "bound on its route in mode ``func``, not from the chains.")
     if early_note:
         conditions.append(f"The {' and '.join(early_note)} view gives no early arc of its own on some east "
                           f"outputs, whose earliest figure is then the late arc's.")
     conditions.append(f"The sessions set {variation} OCV, and time the SRAM macros from their typical-only "
                       f"views under a {macro_derate} derate, so the timing figures are estimates.")
 
+    shift_conditions = [
+        f"The shift views time the scan chains' hops into and out of the block. They were written in the same "
+        f"sessions from the scenes of mode ``shift``, which timed the block at "
+        f"{sessions[('shift', 'slow')][0]:+.1f} ps of setup and {sessions[('shift', 'slow')][1]:+.1f} ps of hold at "
+        f"the slow corner and at {sessions[('shift', 'fast')][0]:+.1f} ps and "
+        f"{sessions[('shift', 'fast')][1]:+.1f} ps at the fast corner. Their constraints hold {shift_drivers} "
+        f"``set_driving_cell`` lines and hold ``scan_en`` at 1.",
+        f"A figure at ``scan_in`` is the constraint against the rising edge at the clock pin of its chain, the "
+        f"largest of any bit and edge, and the clock to output at ``scan_out`` counts from the same pin at the "
+        f"constraints' load ({', '.join(f'{value:g} fF' for value in scan_loads)}), at transitions of 0 ps.",
+    ]
+    if shift_early_note:
+        shift_conditions.append(f"The {' and '.join(sorted(set(shift_early_note)))} shift view gives no early arc "
+                                f"of its own on some scan outputs, whose earliest figure is then the late arc's.")
+    if all(not liberty.pin("scan_en").find("timing") for liberty in list(views.values()) + list(shift_views.values())):
+        shift_conditions.append("``scan_en`` carries no arc in any view, because each mode holds it constant.")
+
     readback = readback_lines(handoff, arguments.readback)
     rows = []
-    for view, label in (("slow", "``quailfinch_md_slow.lib``"), ("fast", "``quailfinch_md_fast.lib``"),
-                        ("lef", "``quailfinch_md.lef``")):
+    for view in ("slow", "fast", "shift_slow", "shift_fast", "lef"):
+        label = literal("quailfinch_md.lef" if view == "lef" else f"quailfinch_md_{view}.lib")
         if readback is None:
             rows.append([label, "not read back by any tool for this document"])
             continue
@@ -1062,27 +1180,54 @@ def view_document(arguments):
             supply = "; ".join(f"{pin} {layers.replace('=', ' with ')} shapes" for pin, _, layers in supply_lines)
             rows.append([label, f"read back by the router: macro {literal(found.group(1))}, {found.group(2)} by "
                                 f"{found.group(3)} um, {found.group(4)} pins; {supply}"])
-        else:
-            found = search(rf"^readback liberty {view}: cell (\S+), (\d+) pins, (.+)$", text,
-                           f"the {view} view's line in the read-back log")
-            roles = dict(part.split("=") for part in found.group(3).split())
-            for role in ("setup", "hold", "Reg_Clk_to_Q"):
-                if role not in roles:
-                    raise Missing(f"the {role} arcs of the {view} view in the read-back log")
-            rows.append([label, f"read back by the router: cell {literal(found.group(1))}, {found.group(2)} pins, "
-                                f"{roles['setup']} setup, {roles['hold']} hold and "
-                                f"{roles['Reg_Clk_to_Q']} clock-to-output arcs"])
+            continue
+        found = search(rf"^readback liberty {view}: library (\S+), cell (\S+), (\d+) pins, (.+)$", text,
+                       f"the {view} view's line in the read-back log")
+        roles = dict(part.split("=") for part in found.group(4).split())
+        for role in ("setup", "hold", "Reg_Clk_to_Q"):
+            if role not in roles:
+                raise Missing(f"the {role} arcs of the {view} view in the read-back log")
+        cell = (f"read back by the router: library {literal(found.group(1))}, cell {literal(found.group(2))}, "
+                f"{found.group(3)} pins, {roles['setup']} setup, {roles['hold']} hold and "
+                f"{roles['Reg_Clk_to_Q']} clock-to-output arcs")
+        if view.startswith("shift_"):
+            corner = view.removeprefix("shift_")
+            pins = [pin for (at, clock), entry in scan.items() if at == corner for pin in entry[0]]
+            figures = scan_readback(text, view, pins)
+            for (at, clock), (chain_pins, setup, hold, late, early) in scan.items():
+                if at != corner:
+                    continue
+                inputs = [figures[pin] for pin in chain_pins if pin.startswith("scan_in")]
+                outputs = [figures[pin] for pin in chain_pins if pin.startswith("scan_out")]
+                if {figure[2] for figure in inputs + outputs} != {clock}:
+                    raise Missing(f"the chains on {clock} timed from {clock} in the {view} view's read-back")
+                agree(setup, max(figure[0] for figure in inputs), f"the setup at scan_in on {clock} ({view})")
+                agree(hold, max(figure[1] for figure in inputs), f"the hold at scan_in on {clock} ({view})")
+                agree(late, max(figure[1] for figure in outputs), f"the latest scan_out on {clock} ({view})")
+                agree(early, min(figure[0] for figure in outputs), f"the earliest scan_out on {clock} ({view})")
+            inputs = sum(pin.startswith("scan_in") for pin in pins)
+            cell += (f"; setup and hold at all {inputs} bits of ``scan_in`` and clock to output at all "
+                     f"{len(pins) - inputs} bits of ``scan_out``, whose worst figures agree with the view's tables "
+                     f"to 0.1 ps")
+        rows.append([label, cell])
     readback_text = table(f"Views read back, {name}", ["view", "read back"], rows)
-    session_note = ("Each view was read in a session of its own, with one thread (``set_thread_count 1``)."
+    session_note = ("Each view was read in a session of its own, with one thread (``set_thread_count 1``). The "
+                    "read-back of a shift view links it as the one instance of a small design and times its scan "
+                    "arcs there, and fails when a bit of ``scan_in`` lacks a setup or hold arc or a bit of "
+                    f"``scan_out`` a clock-to-output arc. The router counts the pin's own capacitance into the "
+                    f"load of a scan output, so its clock to output is held to the view's tables at that sum, "
+                    f"{min(pin_capacitances):.2f} to {max(pin_capacitances):.2f} fF above the constraints' load."
                     if readback else "")
 
     return f"""..
    Generated by scripts/results.py from the hand-off views ({name}). Edit the script, not this file.
 
-The views behind these figures are those of {name}: the timing views at the slow and fast corners and
-the abstract, {size[0]:.2f} by {size[1]:.2f} um with {signal_pins} signal pins.
+The views behind these figures are those of {name}: the timing views of modes ``func`` and ``shift`` at the
+slow and fast corners and the abstract, {size[0]:.2f} by {size[1]:.2f} um with {signal_pins} signal pins.
 
 {clock_text}
+{insertion_note}
+
 {port_text}
 {supply_text}
 {" ".join(conditions[:2])}
@@ -1091,6 +1236,9 @@ the abstract, {size[0]:.2f} by {size[1]:.2f} um with {signal_pins} signal pins.
 
 {" ".join(conditions[4:])}
 
+{scan_text}
+{" ".join(shift_conditions)}
+
 {readback_text}
 {session_note}
 """
@@ -1098,21 +1246,40 @@ the abstract, {size[0]:.2f} by {size[1]:.2f} um with {signal_pins} signal pins.
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--signoff", type=Path, required=True)
-    parser.add_argument("--flow", type=Path, required=True)
-    parser.add_argument("--checks", type=Path, required=True)
-    parser.add_argument("--sim16", type=Path, required=True)
+    parser.add_argument("--views-only", action="store_true",
+                        help="write the view figures alone, from --handoff and --handoff-run")
+    parser.add_argument("--signoff", type=Path)
+    parser.add_argument("--flow", type=Path)
+    parser.add_argument("--checks", type=Path)
+    parser.add_argument("--sim16", type=Path)
     parser.add_argument("--handoff", type=Path, required=True)
     parser.add_argument("--handoff-run", required=True)
     parser.add_argument("--readback", action="store_true", help="read the logs of make readback in the hand-off folder")
-    parser.add_argument("--platform", type=Path, required=True)
-    parser.add_argument("--run", required=True)
-    parser.add_argument("--commit", required=True)
-    parser.add_argument("--pictures", type=Path, required=True)
+    parser.add_argument("--platform", type=Path)
+    parser.add_argument("--run")
+    parser.add_argument("--commit")
+    parser.add_argument("--pictures", type=Path)
     parser.add_argument("--results", type=Path, default=Path("doc/results.rst"))
     parser.add_argument("--views", type=Path, default=Path("doc/view_figures.rst"))
     arguments = parser.parse_args()
 
+    if arguments.views_only:
+        try:
+            views = view_document(arguments)
+        except Missing as missing:
+            print(f"results: {arguments.handoff_run}: missing {missing}", file=sys.stderr)
+            sys.exit(1)
+        except (ValueError, IndexError, KeyError) as error:
+            print(f"results: {arguments.handoff_run}: unreadable input: {error!r}", file=sys.stderr)
+            sys.exit(1)
+        arguments.views.write_text(views)
+        print(f"wrote {arguments.views}")
+        return
+
+    absent = [option for option in ("signoff", "flow", "checks", "sim16", "platform", "run", "commit", "pictures")
+              if getattr(arguments, option) is None]
+    if absent:
+        parser.error(f"the results need {', '.join('--' + option for option in absent)}, or give --views-only")
     stamp = Stamp(arguments.run, arguments.commit)
     picture_name = f"{arguments.run}-ir-drop.png"
     try:
