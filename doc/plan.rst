@@ -695,9 +695,10 @@ specification. Its runs:
    * - ``reset_both``
      - both resets together at their minimum length from a random start
    * - ``reset_transfer``
-     - a reset of each domain in each cycle of a register-port transfer, and
+     - a reset of each domain in each cycle of a register-port transfer,
        ``reg_rst_n`` at each ``reg_clk`` edge over a cost-table write that a
-       conversion holds, then a read-back of the whole table
+       conversion holds, then a read-back of the whole table, and ``rst_n``
+       across the acknowledge of a write at two ``clk`` periods
    * - ``framing``
      - 511 source beats and then a start bit, a short superblock, a missing
        start bit and a first superblock without a frame start set the
@@ -713,9 +714,39 @@ specification. Its runs:
        ``clk`` side is busy or in reset, ``reg_rst_n`` and ``rst_n`` in
        mid-access, the busy report, and full read-backs
 
-The review cases S1 to S3 (``doc/design_review.rst``) are also planted as
-faults from ``tests/faults/``, and the sign-off's faults check requires the
-``tiles``, ``framing`` and ``reset_transfer`` runs to fail on them.
+The ``reset_transfer`` run ends with a sweep of ``rst_n`` at its minimum
+length across the acknowledge of ``LAMBDA`` and ``CONTROL`` writes, each
+followed by a read-back. The sweep is made at the stated clocks and again
+with ``clk`` at 0.625 ns, the fast end of the clock ratios. The testbench
+changes the ``clk`` period only while both resets are asserted, so that no
+access spans two periods. The sweep can also be run alone
+(``+test=reset_after_ack``, with ``+clk_period_ns`` for the period). The fall
+of ``rst_n`` is stepped by a quarter of a ``clk`` period, and every step is
+run with ``reg_req`` lowered 0, 1, 2, 3 and 12 ``reg_clk`` cycles after
+``reg_ack`` is seen. The last delay is longer than the requester's bound,
+because the interface document makes no exception for a longer hold. The
+steps run from the raise of the request to three ``reg_clk`` cycles after
+``reg_req`` falls, with the delays of 3 cycles and less sharing the end of
+the longest of them. A write acknowledged earlier than 32 ``clk`` cycles
+after ``rst_n`` ends was carried out before the reset, so its register must
+read the reset value. A write whose reset reached the ``clk`` side before
+the request could be taken must read the written value, and between the two
+either value is accepted. Every write and every read must be acknowledged
+exactly once. The run also fails unless each register reads its reset value
+after some early acknowledge and its written value after some other write,
+unless each release delay meets an early acknowledge, and unless some reset
+falls while ``reg_req`` is held past three cycles. The seed fixes the phase
+of ``reg_clk``, and at 0.625 ns the two clocks repeat every 20 ns, so that
+sweep meets only five phases of ``clk`` at the ``reg_clk`` edges.
+
+The review cases S1 to S3 and S8 (``doc/design_review.rst``) are also
+planted as faults from ``tests/faults/``, as are a ``reg_clk`` side that
+ignores the busy level (``busy_level_ignored``) and the ``clk`` side of the
+register port as it was before it kept its record of a served request
+through ``rst_n`` (``served_level_reset``). The sign-off's faults check
+requires the ``tiles``, ``framing``, ``reset_transfer`` and ``workload`` runs
+to fail on the review cases, ``slow_clock`` on the busy level and
+``reset_transfer`` on the old ``clk`` side.
 
 The sign-off command's mutants run on this bench. The ``slow_clock`` run
 drives ``clk`` at 10 ns against the 4 ns ``reg_clk``, the slow end of the

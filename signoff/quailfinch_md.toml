@@ -92,3 +92,7 @@ fails = "bench:run/test=slow_clock,seed=12,clk_period_ns=10"
 [[fault]]
 patch = "tests/faults/read_history_short.patch"
 fails = "bench:run/test=workload,seed=1"
+
+[[fault]]
+patch = "tests/faults/served_level_reset.patch"
+fails = "bench:run/test=reset_transfer,seed=8"

@@ -11,6 +11,12 @@ module quailfinch_md_tb;
   localparam int REGISTER_RESET_CYCLES = 8;
   localparam real REGISTER_PERIOD_NS = 4.0;
   localparam int RING_BEATS = 640;
+  // the fast end of the clock ratios against the 4 ns reg_clk
+  localparam real FAST_CLK_PERIOD_NS = 0.625;
+  // reg_clk cycles that reg_req stays at 1 after reg_ack is seen in the
+  // reset_after_ack sweep; the last is past the requester's bound of three
+  localparam int RELEASE_DELAY_COUNT = 5;
+  localparam int RELEASE_DELAYS [RELEASE_DELAY_COUNT] = '{0, 1, 2, 3, 12};
   localparam int GOLDEN_LINES = 8192;
 
   logic clk;
@@ -90,9 +96,10 @@ module quailfinch_md_tb;
     // a run may set its own clk period, which then wins over the one the sign-off appends
     if ($value$plusargs("clk_period_ns=%f", period_ns) == 0 && $value$plusargs("period_ns=%f", period_ns) == 0)
       period_ns = 0.645;
-    period_ps = int'(period_ns * 1000.0);
-    high_ps = period_ps / 2;
+    // read every cycle, because change_clk_period may move it
     forever begin
+      period_ps = int'(period_ns * 1000.0);
+      high_ps = period_ps / 2;
       #((period_ps - high_ps) / 1000.0);
       clk = 1'b1;
       #(high_ps / 1000.0);
@@ -500,6 +507,10 @@ module quailfinch_md_tb;
   register_access register_current = null;
   int register_phase = 0;
   realtime register_previous_edge = 0.0;
+  // reg_clk cycles that reg_req stays at 1 after reg_ack is seen
+  int release_delay = 0;
+  int release_count = 0;
+  realtime release_time = 0.0;
 
   // Between requests the fields mostly name a shadow register with new data and
   // a write, so that an access built from stale or idle fields shows in the
@@ -536,8 +547,8 @@ module quailfinch_md_tb;
         register_current.rdata = reg_rdata;
         register_current.ack_seen = 1;
         register_current.ack_time = register_previous_edge;
-        register_phase = 2;
-        reg_req <= 1'b0;
+        register_phase = 3;
+        release_count = release_delay;
         {reg_we, reg_addr, reg_wdata} <= idle_fields();
       end else if (register_phase == 2 && reg_ack === 1'b0) begin
         register_current.done = 1;
@@ -545,6 +556,18 @@ module quailfinch_md_tb;
         register_current = null;
         register_phase = 0;
       end
+
+      // the fields are free once reg_ack is seen, and reg_req may stay up a while longer
+      if (register_phase == 3) begin
+        if (release_count == 0) begin
+          register_phase = 2;
+          reg_req <= 1'b0;
+          release_time = $realtime;
+        end else begin
+          release_count--;
+        end
+      end
+
       if (register_phase == 0 && register_queue.size() > 0) begin
         register_current = register_queue.pop_front();
         register_current.raised = 1;
@@ -568,6 +591,7 @@ module quailfinch_md_tb;
   bit last_req = 0;
   bit last_read = 0;
   bit [31:0] last_rdata = '0;
+  int ack_rise_count = 0;
 
   always @(posedge reg_clk) begin : register_monitor
     if (register_checks_on) begin
@@ -588,6 +612,8 @@ module quailfinch_md_tb;
       if (reg_ack === 1'b1 && !last_ack && $realtime > core_fall_time + RESET_REACH * period_ns + 3 * REGISTER_PERIOD_NS && (core_reset_low || $realtime < core_rise_time + 32 * period_ns))
         fail($sformatf("reg_ack rose %0.3f ns after rst_n fell and %0.3f ns after it rose, within its reset or the 32 clk cycles after it", $realtime - core_fall_time, core_reset_low ? -1.0 : $realtime - core_rise_time));
     end
+    if (reg_ack === 1'b1 && !last_ack)
+      ack_rise_count++;
     last_ack = reg_ack === 1'b1;
     last_req = reg_req === 1'b1;
     last_read = 0;
@@ -743,7 +769,7 @@ module quailfinch_md_tb;
       wait_register_done(access);
       written = field_value(access.address, access.wdata);
       if (access.aborted) begin
-        if (access.phase_at_abort == 2)
+        if (access.phase_at_abort >= 2)
           mirror_write(access.address, access.wdata);
         else
           settle_register(access.address, access.previous_value, written, "write cut by reg_rst_n");
@@ -1809,6 +1835,240 @@ module quailfinch_md_tb;
       start_streams(512);
       wait_for_records(4000);
       table_write_sweep(plan);
+
+      // the reset_after_ack sweep at the run's clk period and at the fast end of the clock ratios
+      reset_after_ack_sweep();
+      change_clk_period(FAST_CLK_PERIOD_NS);
+      reset_after_ack_sweep();
+      finish_run();
+    endtask
+
+    task wait_done_or_stop(register_access access, string what);
+      realtime limit;
+      limit = $realtime + 100 * REGISTER_PERIOD_NS + 100 * period_ns;
+      while (!access.done && $realtime < limit)
+        @(negedge reg_clk);
+      if (!access.done) begin
+        fail($sformatf("%s of %03h raised at %0.3f ns was not acknowledged", what, access.address, access.raise_time));
+        finish_run();
+      end
+    endtask
+
+    // A write raised at the next reg_clk edge, with rst_n falling offset ns
+    // after the raise and held for hold ns, then read back once the clk side
+    // could have acknowledged anything left over. outcome is 0 for the reset
+    // value, 1 for the written value and -1 for neither. held is 1 where rst_n
+    // fell while reg_req was still 1 more than three cycles after reg_ack was seen.
+    task write_across_core_reset(bit [11:0] address, bit [31:0] data, real offset, real hold, int delay, output int outcome, output bit early, output bit held);
+      register_access access;
+      register_access check;
+      realtime raise_expected;
+      bit [31:0] written;
+      bit forced_after;
+      int acks;
+      string note;
+
+      @(negedge reg_clk);
+      if (register_current != null || register_queue.size() > 0 || rst_n !== 1'b1)
+        fail("bench: the port is not idle before the write");
+      release_delay = delay;
+      acks = ack_rise_count;
+      raise_expected = $realtime + REGISTER_PERIOD_NS / 2.0;
+      access = start_access(1, address, data);
+      #(REGISTER_PERIOD_NS / 2.0 + offset);
+      core_reset_begin();
+      #(hold);
+      core_reset_end();
+      if (access.raise_time < raise_expected - 0.0005 || access.raise_time > raise_expected + 0.0005)
+        fail($sformatf("bench: the write was raised at %0.3f ns, not at %0.3f ns", access.raise_time, raise_expected));
+
+      wait_done_or_stop(access, "write");
+      held = core_fall_time > access.ack_time + 4 * REGISTER_PERIOD_NS && core_fall_time < release_time;
+      while ($realtime < core_rise_time + 40 * period_ns + 4 * REGISTER_PERIOD_NS)
+        @(negedge reg_clk);
+      note = $sformatf("write of %h to %03h, release delay %0d, rst_n fell %0.3f ns after the raise and rose %0.3f ns later, reg_ack at %0.3f ns", data, address, delay, core_fall_time - access.raise_time, core_rise_time - core_fall_time, access.ack_time);
+      if (ack_rise_count - acks != 1)
+        fail($sformatf("%s: reg_ack rose %0d times", note, ack_rise_count - acks));
+
+      acks = ack_rise_count;
+      check = start_access(0, address, 0);
+      wait_done_or_stop(check, "read");
+      if (ack_rise_count - acks != 1)
+        fail($sformatf("read of %03h after the %s: reg_ack rose %0d times", address, note, ack_rise_count - acks));
+
+      // Nothing carried out after the reset can be acknowledged before 32 clk
+      // cycles past its end. The request needs two reg_clk and two clk edges to
+      // be taken, and rst_n holds the clk side from the fourth clk edge after it
+      // falls, so an early enough fall leaves only the second outcome.
+      written = address == CONTROL_ADDR ? 32'h1 : field_value(address, data);
+      early = access.ack_time < core_rise_time + 32 * period_ns;
+      forced_after = core_fall_time + 4 * period_ns <= access.raise_time + 2 * REGISTER_PERIOD_NS + period_ns;
+      if (check.rdata === 32'h0)
+        outcome = 0;
+      else if (check.rdata === written)
+        outcome = 1;
+      else
+        outcome = -1;
+
+      if (early && forced_after)
+        fail($sformatf("%s: acknowledged although rst_n reached the clk side before the request", note));
+      else if (early && outcome != 0)
+        fail($sformatf("%s: acknowledged before any access after rst_n could be, at %0.3f ns, yet reads %h, expected the reset value 0", note, core_rise_time + 32 * period_ns, check.rdata));
+      else if (forced_after && outcome != 1)
+        fail($sformatf("%s: rst_n reached the clk side before the request, yet reads %h, expected %h", note, check.rdata, written));
+      else if (outcome < 0)
+        fail($sformatf("%s: reads %h, expected 0 or %h", note, check.rdata, written));
+      mirror_write(address, check.rdata);
+      if (address == CONTROL_ADDR)
+        commit_outstanding = check.rdata === 32'h1;
+      release_delay = 0;
+    endtask
+
+    // rst_n at its minimum length stepped across the acknowledge of LAMBDA and CONTROL writes
+    task reset_after_ack_sweep();
+      register_access access;
+      bit [11:0] address;
+      bit [31:0] data;
+      real step;
+      real ack_offset;
+      real last_offset [RELEASE_DELAY_COUNT];
+      real offset;
+      real hold;
+      int steps;
+      int outcome;
+      bit early;
+      bit held_past_bound;
+      string prefix;
+      int early_reset_count [2];
+      int late_reset_count [2];
+      int written_count [2];
+      int early_by_delay [RELEASE_DELAY_COUNT];
+      int late_by_delay [RELEASE_DELAY_COUNT];
+      int written_by_delay [RELEASE_DELAY_COUNT];
+      int held_reset_count;
+
+      // The undisturbed write that sets the end of the sweep is raised after
+      // the restart wait of the last rst_n, which would otherwise lengthen it.
+      // The sweep ends three reg_clk cycles after reg_req falls, and the delays
+      // of 3 cycles or less share the end of the longest of them.
+      while ($realtime < core_rise_time + 40 * period_ns + 4 * REGISTER_PERIOD_NS)
+        @(negedge reg_clk);
+      access = start_access(1, LAMBDA_ADDR, 32'h1234);
+      finish_write(access);
+      register_check(LAMBDA_ADDR);
+      ack_offset = access.ack_time - access.raise_time;
+      step = period_ns / 4.0;
+      steps = 0;
+      for (int d = 0; d < RELEASE_DELAY_COUNT; d++) begin
+        last_offset[d] = ack_offset + ((RELEASE_DELAYS[d] > 3 ? RELEASE_DELAYS[d] : 3) + 4) * REGISTER_PERIOD_NS;
+        if (int'(last_offset[d] / step) + 1 > steps)
+          steps = int'(last_offset[d] / step) + 1;
+      end
+      prefix = $sformatf("reset_after_ack at clk %0.3f ns", period_ns);
+      $display("%s: reg_ack at %0.3f ns after the raise, rst_n falls from 0.010 ns after it in steps of %0.3f ns, to %0.3f ns for reg_req lowered 0 to 3 cycles after reg_ack and to %0.3f ns for %0d cycles",
+               prefix, ack_offset, step, last_offset[RELEASE_DELAY_COUNT - 2], last_offset[RELEASE_DELAY_COUNT - 1], RELEASE_DELAYS[RELEASE_DELAY_COUNT - 1]);
+
+      for (int k = 0; k < 2; k++) begin
+        early_reset_count[k] = 0;
+        late_reset_count[k] = 0;
+        written_count[k] = 0;
+      end
+      for (int d = 0; d < RELEASE_DELAY_COUNT; d++) begin
+        early_by_delay[d] = 0;
+        late_by_delay[d] = 0;
+        written_by_delay[d] = 0;
+      end
+      held_reset_count = 0;
+
+      for (int i = 0; i < steps; i++) begin
+        offset = 0.010 + i * step;
+        for (int d = 0; d < RELEASE_DELAY_COUNT; d++) begin
+          if (offset > last_offset[d])
+            continue;
+          if (i % 2 == 0) begin
+            address = LAMBDA_ADDR + 12'((i / 2) % 8);
+            data = {16'(rng.next()), 16'(rng.between(1, 65535))};
+          end else begin
+            address = CONTROL_ADDR;
+            data = 32'(rng.next()) | 32'h1;
+          end
+          hold = (CORE_RESET_CYCLES + 0.05 + 0.0009 * rng.below(1000)) * period_ns;
+          write_across_core_reset(address, data, offset, hold, RELEASE_DELAYS[d], outcome, early, held_past_bound);
+          if (early && outcome == 0) begin
+            early_reset_count[i % 2]++;
+            early_by_delay[d]++;
+            if (held_past_bound)
+              held_reset_count++;
+          end else if (!early && outcome == 0) begin
+            late_reset_count[i % 2]++;
+            late_by_delay[d]++;
+          end else if (!early && outcome == 1) begin
+            written_count[i % 2]++;
+            written_by_delay[d]++;
+          end
+        end
+      end
+
+      $display("%s: LAMBDA writes: %0d acknowledged early and reset, %0d acknowledged late and reset, %0d written", prefix, early_reset_count[0], late_reset_count[0], written_count[0]);
+      $display("%s: CONTROL writes: %0d acknowledged early and reset, %0d acknowledged late and reset, %0d written", prefix, early_reset_count[1], late_reset_count[1], written_count[1]);
+      for (int d = 0; d < RELEASE_DELAY_COUNT; d++)
+        $display("%s: reg_req lowered %0d cycles after reg_ack: %0d acknowledged early and reset, %0d acknowledged late and reset, %0d written", prefix, RELEASE_DELAYS[d], early_by_delay[d], late_by_delay[d], written_by_delay[d]);
+      $display("%s: %0d writes acknowledged early and reset with rst_n falling while reg_req was held past three cycles", prefix, held_reset_count);
+
+      for (int k = 0; k < 2; k++) begin
+        if (early_reset_count[k] == 0)
+          fail($sformatf("the sweep never had a %s write acknowledged before the reset", k == 0 ? "LAMBDA" : "CONTROL"));
+        if (written_count[k] == 0)
+          fail($sformatf("the sweep never had a %s write carried out after the reset", k == 0 ? "LAMBDA" : "CONTROL"));
+      end
+      for (int d = 0; d < RELEASE_DELAY_COUNT; d++) begin
+        if (early_by_delay[d] == 0)
+          fail($sformatf("the sweep never had a write acknowledged before the reset with reg_req lowered %0d cycles after reg_ack", RELEASE_DELAYS[d]));
+      end
+      if (held_reset_count == 0)
+        fail("the sweep never had rst_n fall while reg_req was held past three cycles");
+      check_registers();
+    endtask
+
+    // The clk period changes only while both resets hold the design, as a clock
+    // switch would be made on the chip, so that no access, synchronizer or
+    // bench window counted in clk periods spans two periods.
+    task change_clk_period(real period);
+      realtime changed;
+      @(negedge reg_clk);
+      if (register_current != null || register_queue.size() > 0 || rst_n !== 1'b1 || reg_rst_n !== 1'b1)
+        fail("bench: the port is not idle before the clk period changes");
+      register_reset_begin();
+      core_reset_begin();
+      fork
+        repeat (RESET_REACH)
+          @(posedge clk);
+        repeat (RESET_REACH)
+          @(posedge reg_clk);
+      join
+      @(negedge clk);
+      period_ns = period;
+      changed = $realtime;
+      fork
+        begin
+          repeat (CORE_RESET_CYCLES)
+            @(posedge clk);
+          @(negedge clk);
+          core_reset_end();
+        end
+        begin
+          repeat (REGISTER_RESET_CYCLES)
+            @(posedge reg_clk);
+          @(negedge reg_clk);
+          register_reset_end();
+        end
+      join
+      $display("clk period %0.3f ns from %0.3f ns, with both resets held from %0.3f ns to %0.3f ns", period_ns, changed, core_fall_time, core_rise_time);
+    endtask
+
+    task test_reset_after_ack();
+      power_up(0);
+      reset_after_ack_sweep();
       finish_run();
     endtask
 
@@ -2397,7 +2657,12 @@ module quailfinch_md_tb;
   endclass
 
   initial begin : watchdog
-    #300000.0;
+    realtime limit;
+    limit = 300000.0;
+    // the reset_after_ack sweep alone takes about 260 us, and reset_transfer runs it twice
+    if ($test$plusargs("test=reset_transfer") || $test$plusargs("test=reset_after_ack"))
+      limit = 1000000.0;
+    #(limit);
     fail("watchdog: the run did not finish");
     $display("BENCH FAIL watchdog");
     $finish;
@@ -2427,6 +2692,7 @@ module quailfinch_md_tb;
       "reset_reg": bench.test_reset_reg();
       "reset_both": bench.test_reset_both();
       "reset_transfer": bench.test_reset_transfer();
+      "reset_after_ack": bench.test_reset_after_ack();
       "framing": bench.test_framing();
       "tiles": bench.test_tiles();
       "golden": bench.test_golden();
