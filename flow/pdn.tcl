@@ -40,15 +40,18 @@ foreach row [$block getRows] {
   if {$segment ni $segments} { lappend segments $segment }
 }
 
-set ends {}
+set firsts {}
+set lasts {}
+set middles {}
 foreach segment $segments {
   lassign $segment x0 x1
   set first [expr {$x0 + $pair_half + 0.4}]
   set last [expr {$x1 - $pair_half - 0.4}]
   if {$last - $first < $pair_spacing} {
-    lappend ends [expr {($x0 + $x1) / 2}]
+    lappend middles [expr {($x0 + $x1) / 2}]
   } else {
-    lappend ends $first $last
+    lappend firsts $first
+    lappend lasts $last
   }
 }
 set crossings {}
@@ -67,9 +70,13 @@ proc pair_fits {centre pairs spacing} {
   return 1
 }
 
-# The row ends go first, so that a macro's pair never displaces one.
+# The row ends go first, so that a macro's pair never displaces one. Where two segments start or end within a pair's
+# spacing of each other, the start furthest east and the end furthest west are taken, because that pair lies over
+# the rails of both. Otherwise the east strip's rows, which start 2.7 um east of their neighbours, get no VDD stack in
+# their first 7.3 um.
 set pairs {}
-foreach centre [concat [lsort -real $ends] [lsort -real $crossings]] {
+set ends [concat [lsort -real -decreasing $firsts] [lsort -real $lasts] [lsort -real $middles]]
+foreach centre [concat $ends [lsort -real $crossings]] {
   if {[pair_fits $centre $pairs $pair_spacing]} { lappend pairs $centre }
 }
 foreach segment $segments {
