@@ -46,8 +46,9 @@ read_spef $build/route.spef
 # The port budgets count from the mean clock arrival, so a register on a port path must be clocked within 5% of the
 # period (32.25 ps) of it. On the placement's estimates they all are (-8 to +28 ps), but on extracted wires control
 # registers of the ingress near the west edge, on leaves of few sinks, came up to 37 ps early at the slow corner
-# (run 012). Each leaf that drives such a register more than 22 ps early gets one delay cell in front of those
-# registers alone, and the repair below mends the hold that it costs.
+# (run 012). Each leaf that drives such a register more than 22 ps early gets delay cells in front of those registers
+# alone, and the repair below mends the hold that they cost. One delay cell behind 25 registers made them 47 ps late
+# with a 92 ps clock slew (run 022), so each cell drives at most eight, taken in order along the row.
 proc register_clock_arrival {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin]]
   if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
@@ -107,19 +108,27 @@ if {[dict size $early_leaves]} {
   set touched [dict keys $early_leaves]
   global_route -start_incremental
   dict for {leaf insts} $early_leaves {
-    set x 0
-    set y 0
-    set loads {}
+    set placed {}
     foreach inst $insts {
-      lassign [$inst getLocation] inst_x inst_y
-      set x [expr {$x + $inst_x / double([llength $insts])}]
-      set y [expr {$y + $inst_y / double([llength $insts])}]
-      lappend loads [get_pins [$inst getName]/CLK]
+      lappend placed [list {*}[$inst getLocation] $inst]
     }
-    set location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location $location \
-      -buffer_name port_clock_delay -net_name port_clock_delay
-    puts "port registers: [llength $insts] on $leaf behind a delay cell at $location"
+    set placed [lsort -integer -index 0 [lsort -integer -index 1 $placed]]
+    for {set start 0} {$start < [llength $placed]} {incr start 8} {
+      set group [lrange $placed $start [expr {$start + 7}]]
+      set x 0
+      set y 0
+      set loads {}
+      foreach entry $group {
+        lassign $entry inst_x inst_y inst
+        set x [expr {$x + $inst_x / double([llength $group])}]
+        set y [expr {$y + $inst_y / double([llength $group])}]
+        lappend loads [get_pins [$inst getName]/CLK]
+      }
+      set location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location $location \
+        -buffer_name port_clock_delay -net_name port_clock_delay
+      puts "port registers: [llength $group] on $leaf behind a delay cell at $location"
+    }
   }
   detailed_placement
   foreach inst $standing {
