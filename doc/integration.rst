@@ -114,10 +114,11 @@ ahead of a register:
 
 The block is closed with a BUFx4 driver on every input and 4 fF on every
 output (10 fF on ``dec_*``). The views are written without those drivers.
-On the views of run 021 the fast corner meets hold by 3.6 ps and the slow corner setup by
-7.0 ps with ideal drivers, so the level above needs no particular driver at
-the pins; it times the boundary with its own drivers against the views. On
-run 013's views the same reading was -1.6 ps of hold at ``pred_data[592]``.
+On the views of run 022 the fast corner meets hold by 2.5 ps and the slow
+corner setup by 5.6 ps with ideal drivers, so the level above needs no
+particular driver at the pins. It times the boundary with its own drivers
+against the views. On run 013's views the same reading was -1.6 ps of hold
+at ``pred_data[592]``.
 
 View figures
 ------------

@@ -781,10 +781,10 @@ acknowledges it without carrying it out. Three mutants survive:
        stays low for at least eight ``reg_clk`` periods, which is more than
        two ``clk`` periods anywhere in the supported clock ratios.
 
-Line and branch coverage of the twelve runs is 100% (1,096 lines, 494
-branches), with no exclusion, and the runs took 13.0 s of simulation
-together in the sign-off bench check of the commit that added
-``slow_clock``.
+In the whole sign-off of run 022, with the ``rst_n`` sweep in
+``reset_transfer``, the mutant check again caught 29 of 30 and 18 of 20,
+with the same three survivors, and line and branch coverage of the twelve
+runs was 100% (1,118 lines, 505 branches), with no exclusion.
 
 RTL freeze
 ----------

@@ -234,9 +234,31 @@ fix of every run that decided something.
      - 0
      - 17,587.0
      - 107,274 with 197 ties
+   * - 022
+     - 2cdfeb5, from a fresh clone by ``make signoff``
+     - GDS, whole sign-off (fails on the drop and the port registers'
+       clocks), hand-off views, project's checks
+     - +10.2 (sign-off, func SS)
+     - 0 (sign-off)
+     - +1.3 (sign-off, FF)
+     - 25.6% of the die over 100%, up to 122%, no overflow
+     - 0
+     - 17,592
+     - 107,621 with 197 ties
+   * - 023
+     - 37b8043, route stage and after from run 022's
+       global route
+     - GDS, partial sign-off (see record)
+     - +5.6 (flow's extraction)
+     - 0
+     - +5.1 (flow's extraction, FF)
+     - as run 022
+     - 0
+     - see record
+     - see record
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run
-with ``--record``; the sign-off command wrote it (run 013), and its record
+with ``--record``; the sign-off command wrote it (run 022), and its record
 check compares later whole runs with it.
 
 Records
@@ -295,4 +317,12 @@ Records
 - ``021-source-stations.rst``: the gap rows kept under blockages for the
   sign-off's legality check, both source read stations and the record
   registers in boxes, and 5 ps of hold in the route repair; 511 routed hops
-  over 160 um, the layout of the flow.
+  over 160 um.
+- ``022-register-port-grid.rst``: the register port's record of a served
+  request kept through ``rst_n``, the shift-mode views and the grid pairs
+  over their own rails, and ``make signoff`` from a fresh clone,
+  ``SIGNOFF FAIL`` on the drop at one clock buffer and on the port
+  registers' clocks, with their causes.
+- ``023-port-clock-groups.rst``: the route stage's delay cells in groups of
+  at most eight port registers, the layout of the flow, with a partial
+  sign-off.

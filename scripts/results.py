@@ -619,7 +619,7 @@ def project_checks(checks):
         raise Missing(f"a verdict of the project's checks in {checks}")
     failed = [f"{literal(name)} ({reason})" for name, verdict, reason in verdicts if verdict == "FAIL"]
     passed = len(verdicts) - len(failed)
-    sentence = f"Of the project's own checks of the same run, {passed} of {len(verdicts)} pass"
+    sentence = f"Of the project's own checks on the same layout, {passed} of {len(verdicts)} pass"
     return sentence + (f", and these fail: {'; '.join(failed)}." if failed else ".")
 
 
