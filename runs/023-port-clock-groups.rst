@@ -58,3 +58,15 @@ Results
 
 The grid is run 022's, so the drop at the clock leaf buffer in the ring
 channel is not changed by this run, and no drop check has run on it.
+
+The sign-off command's placement, slack and electrical checks passed on
+this layout (``signoff run signoff/quailfinch_md.toml --only
+clocks,slack,electrical,placement -j 4``)::
+
+    PASS  placement    4 of 4 items passed, 172 s
+    PASS  electrical   13 of 13 items passed, 1870 s
+    PASS  slack        36 of 36 items passed, 1871 s
+
+Its clock check, which judges the port registers' arrival and the clock
+slew, had not ended after 1 h 27 min and was stopped at the end of the
+session, so the mend is judged so far by the flow's own report alone.
