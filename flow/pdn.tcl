@@ -23,9 +23,11 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {8 * 0.27 - 
 
 # M9 straps
 # A row whose rails reach a strap at one end only hangs from it, and the cells at its far end saw the worst drop of
-# the die. So every row segment gets a VDD and VSS pair with both straps over its rails near each end, or one in
-# its middle where it is a narrow channel, and further pairs wherever two stand more than 16 um apart over it. A
-# pair also crosses the middle of each macro for its rails.
+# the die. So every row segment gets a VDD and VSS pair with both straps over its rails near each end, and further
+# pairs wherever two stand more than 16 um apart over it. A pair also crosses the middle of each macro for its
+# rails. A narrow channel, too narrow for two pairs, gets a VDD strap near each end and a VSS strap in its middle:
+# with one pair in its middle, a 6.9 um channel's VDD rails reached 4 um beyond their strap, and clock leaf
+# buffers at that end read 3.06% of drop (run 022).
 set core_left [ord::dbu_to_microns [$core_box xMin]]
 set pair_width 1.2
 set pair_gap 1.2
@@ -40,15 +42,20 @@ foreach row [$block getRows] {
   if {$segment ni $segments} { lappend segments $segment }
 }
 
+set strap_step [expr {$pair_width + $pair_gap}]
+set triple_half [expr {$pair_half + $strap_step / 2}]
 set firsts {}
 set lasts {}
 set middles {}
+set triples {}
 foreach segment $segments {
   lassign $segment x0 x1
   set first [expr {$x0 + $pair_half + 0.4}]
   set last [expr {$x1 - $pair_half - 0.4}]
   if {$last - $first < $pair_spacing} {
-    lappend middles [expr {($x0 + $x1) / 2}]
+    set middle [expr {($x0 + $x1) / 2}]
+    if {$x1 - $x0 >= 2 * $triple_half + 0.8 && $middle ni $triples} { lappend triples $middle }
+    lappend middles $middle
   } else {
     lappend firsts $first
     lappend lasts $last
@@ -63,19 +70,25 @@ foreach inst [$block getInsts] {
   lappend crossings [expr {$x0 + $width / 2}]
 }
 
+# A triple is half a strap step wider on each side than a pair, and keeps that much more room.
 proc pair_fits {centre pairs spacing} {
+  global triples strap_step
   foreach pair $pairs {
-    if {abs($pair - $centre) < $spacing} { return 0 }
+    set room $spacing
+    if {$pair in $triples} { set room [expr {$room + $strap_step / 2}] }
+    if {$centre in $triples} { set room [expr {$room + $strap_step / 2}] }
+    if {abs($pair - $centre) < $room} { return 0 }
   }
   return 1
 }
 
-# The row ends go first, so that a macro's pair never displaces one. Where two segments start or end within a pair's
-# spacing of each other, the start furthest east and the end furthest west are taken, because that pair lies over
-# the rails of both. Otherwise the east strip's rows, which start 2.7 um east of their neighbours, get no VDD stack in
-# their first 7.3 um.
+# The narrow channels' triples go first, then the row ends, so that a macro's pair never displaces one. A triple
+# also lies over the first or last rails of a wider segment that starts or ends with its channel. Where two segments
+# start or end within a pair's spacing of each other, the start furthest east and the end furthest west are taken,
+# because that pair lies over the rails of both. Otherwise the east strip's rows, which start 2.7 um east of their
+# neighbours, get no VDD stack in their first 7.3 um.
 set pairs {}
-set ends [concat [lsort -real -decreasing $firsts] [lsort -real $lasts] [lsort -real $middles]]
+set ends [concat [lsort -real $triples] [lsort -real -decreasing $firsts] [lsort -real $lasts] [lsort -real $middles]]
 foreach centre [concat $ends [lsort -real $crossings]] {
   if {[pair_fits $centre $pairs $pair_spacing]} { lappend pairs $centre }
 }
@@ -106,12 +119,24 @@ foreach segment $segments {
   if {!$covered} { puts "pdn: no pair lies wholly over the rows from $x0 to $x1 um" }
 }
 
+# The offset of a strap is that of its centre line. A pair's VDD strap lies west of its centre, its VSS strap east;
+# a triple's second VDD strap lies east of the VSS strap. The grid generator refuses an offset whose straps' whole
+# width from it would pass the core's east edge, so the last pair stands up to 0.2 um further west.
+set core_width [ord::dbu_to_microns [$core_box dx]]
+set offset_limit [expr {$core_width - 2 * $pair_width - $pair_gap}]
+set triple_count 0
 foreach centre $pairs {
-  set offset [expr {$centre - $core_left - $pair_half}]
+  set offset [expr {min($centre - $core_left - $strap_step / 2, $offset_limit)}]
+  if {$centre in $triples} {
+    set offset [expr {$offset - $strap_step / 2}]
+    add_pdn_stripe -grid core -layer M9 -width $pair_width -pitch 1000 -offset [expr {$offset + 2 * $strap_step}] \
+      -number_of_straps 1 -nets VDD
+    incr triple_count
+  }
   add_pdn_stripe -grid core -layer M9 -width $pair_width -spacing $pair_gap -pitch 1000 -offset $offset \
     -number_of_straps 1 -starts_with POWER
 }
-puts "pdn: [llength $pairs] pairs of M9 straps"
+puts "pdn: [llength $pairs] pairs of M9 straps, $triple_count of them with a second VDD strap"
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
