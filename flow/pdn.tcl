@@ -120,23 +120,25 @@ foreach segment $segments {
 }
 
 # The offset of a strap is that of its centre line. A pair's VDD strap lies west of its centre, its VSS strap east;
-# a triple's second VDD strap lies east of the VSS strap. The grid generator refuses an offset whose straps' whole
-# width from it would pass the core's east edge, so the last pair stands up to 0.2 um further west.
+# a triple is one set of three straps, VDD, VSS and VDD. Made as a pair and a lone VDD strap, the triple's VSS strap
+# got via stacks only over its own channel's rows and was cut back to them, and the rows beyond, where it had taken
+# the place of another pair, read 3.99% of drop on VSS (run 024). The grid generator refuses an offset whose straps'
+# whole width from it would pass the core's east edge, so the last pair stands up to 0.2 um further west.
 set core_width [ord::dbu_to_microns [$core_box dx]]
 set offset_limit [expr {$core_width - 2 * $pair_width - $pair_gap}]
 set triple_count 0
 foreach centre $pairs {
   set offset [expr {min($centre - $core_left - $strap_step / 2, $offset_limit)}]
   if {$centre in $triples} {
-    set offset [expr {$offset - $strap_step / 2}]
-    add_pdn_stripe -grid core -layer M9 -width $pair_width -pitch 1000 -offset [expr {$offset + 2 * $strap_step}] \
-      -number_of_straps 1 -nets VDD
+    add_pdn_stripe -grid core -layer M9 -width $pair_width -spacing $pair_gap -pitch 1000 \
+      -offset [expr {$offset - $strap_step / 2}] -number_of_straps 1 -nets {VDD VSS VDD}
     incr triple_count
+  } else {
+    add_pdn_stripe -grid core -layer M9 -width $pair_width -spacing $pair_gap -pitch 1000 -offset $offset \
+      -number_of_straps 1 -starts_with POWER
   }
-  add_pdn_stripe -grid core -layer M9 -width $pair_width -spacing $pair_gap -pitch 1000 -offset $offset \
-    -number_of_straps 1 -starts_with POWER
 }
-puts "pdn: [llength $pairs] pairs of M9 straps, $triple_count of them with a second VDD strap"
+puts "pdn: [llength $pairs] sets of M9 straps, $triple_count of them triples"
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
@@ -150,6 +152,27 @@ define_pdn_grid -name macros -macro -cells {fakeram7_64x256 fakeram_256x128 fake
 add_pdn_connect -grid macros -layers {M4 M9} -max_columns 6 -cut_pitch 0.114
 
 pdngen
+
+# Each set's straps must all stand and run the core's whole height: the grid generator drops a strap or cuts it back
+# to its last via stack without a message, and the rows beyond then hang from straps further away.
+set m9_straps 0
+set short_straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} continue
+      incr m9_straps
+      if {[$sbox yMin] > [$core_box yMin] || [$sbox yMax] < [$core_box yMax]} {
+        lappend short_straps "$net_name at x [ord::dbu_to_microns [$sbox xMin]] from y [ord::dbu_to_microns [$sbox yMin]]\
+          to [ord::dbu_to_microns [$sbox yMax]]"
+      }
+    }
+  }
+}
+set m9_expected [expr {2 * [llength $pairs] + $triple_count}]
+if {$m9_straps != $m9_expected || [llength $short_straps]} {
+  error "pdn: $m9_straps M9 straps for $m9_expected, short: [join $short_straps {; }]"
+}
 
 # M6 budget over the ring
 # Over a row of 64x256 macros only M6 runs east to west, and the buses need about 540 of its 731 tracks. Every via
