@@ -626,10 +626,10 @@ macro. A channel of 6.9 to 7.5 um between macros is too narrow for two
 pairs: it has a VDD strap near each end and a VSS strap in its middle, so
 that no VDD rail reaches more than about 1.5 um beyond a strap. With one
 pair in such a channel, clock leaf buffers 4 um beyond the VDD strap read
-3.06% of drop (run 022). A 64x256 macro draws about 10 mA (6.8 mW in the power check of run
-007) through the stacks on its kept rails, so those stacks have six
-columns of cuts. Sign-off read a static drop of 2.42% on VDD and 1.58% on
-VSS on run 011's layout (run 012).
+3.06% of drop (run 022). A 64x256 macro draws about 10 mA (6.8 mW in the
+power check of run 007) through the stacks on its kept rails, so those
+stacks have six columns of cuts. Sign-off read a static drop of 2.42% on
+VDD and 1.58% on VSS on run 011's layout (run 012).
 
 There are 16 scan chains, 15 on ``clk`` and one on ``reg_clk``. No chain
 mixes clocks or ends on a synchronizer's first stage. Each ``clk`` chain

@@ -256,6 +256,17 @@ fix of every run that decided something.
      - 0
      - see record
      - see record
+   * - 024
+     - 3623aac, from a fresh clone by ``make signoff``
+     - GDS, whole sign-off (fails on the VSS drop), hand-off views,
+       project's checks
+     - +7.3 (sign-off, func SS)
+     - 0 (sign-off)
+     - +4.3 (sign-off, FF)
+     - 25.9% of the die over 100%, up to 122%, no overflow
+     - 0
+     - 17,477
+     - 107,295 with 197 ties
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run
 with ``--record``; the sign-off command wrote it (run 022), and its record
@@ -326,3 +337,7 @@ Records
 - ``023-port-clock-groups.rst``: the route stage's delay cells in groups of
   at most eight port registers, the layout of the flow, with a partial
   sign-off.
+- ``024-narrow-channel-triples.rst``: a VDD strap at each end of the narrow
+  channels and the pairs centred where the script places them;
+  ``SIGNOFF FAIL`` on the VSS drop where the grid generator cut the
+  triples' VSS straps back to their channels.
