@@ -65,6 +65,13 @@ message, in the seven channels whose rows do not run the die's height (M9
 VSS straps from y = 2.1 to 50.3 um or from y = 93.9 to 239.8 um, where
 every other strap runs 2.2 to 239.8 um).
 
+.. image:: 024-ir-drop.png
+   :width: 640
+
+The drop of VDD (left) and VSS (right) over the die, from the sign-off's
+voltages, drawn by ``scripts/results.py``: ring channel 2 stands out on
+VSS over all three ring rows.
+
 Flow figures of this layout (``make gds`` at 8 threads): setup +5.5 ps at
 SS and hold +5.1 ps at FF on the flow's extraction, no router violation,
 port registers -13.2 to +26.9 ps from the mean clock arrival at SS (no
