@@ -114,8 +114,8 @@ ahead of a register:
 
 The block is closed with a BUFx4 driver on every input and 4 fF on every
 output (10 fF on ``dec_*``). The views are written without those drivers.
-On the views of run 022 the fast corner meets hold by 2.5 ps and the slow
-corner setup by 5.6 ps with ideal drivers, so the level above needs no
+On the views of run 025 the fast corner meets hold by 4.3 ps and the slow
+corner setup by 6.5 ps with ideal drivers, so the level above needs no
 particular driver at the pins. It times the boundary with its own drivers
 against the views. On run 013's views the same reading was -1.6 ps of hold
 at ``pred_data[592]``.
