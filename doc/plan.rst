@@ -628,8 +628,8 @@ that no VDD rail reaches more than about 1.5 um beyond a strap. With one
 pair in such a channel, clock leaf buffers 4 um beyond the VDD strap read
 3.06% of drop (run 022). A 64x256 macro draws about 10 mA (6.8 mW in the
 power check of run 007) through the stacks on its kept rails, so those
-stacks have six columns of cuts. Sign-off read a static drop of 2.42% on
-VDD and 1.58% on VSS on run 011's layout (run 012).
+stacks have six columns of cuts. Sign-off read a static drop of 2.51% on
+VDD and 1.84% on VSS on run 025's layout.
 
 There are 16 scan chains, 15 on ``clk`` and one on ``reg_clk``. No chain
 mixes clocks or ends on a synchronizer's first stage. Each ``clk`` chain
@@ -785,7 +785,7 @@ acknowledges it without carrying it out. Three mutants survive:
        stays low for at least eight ``reg_clk`` periods, which is more than
        two ``clk`` periods anywhere in the supported clock ratios.
 
-In the whole sign-off of run 022, with the ``rst_n`` sweep in
+In the whole sign-off of run 025, with the ``rst_n`` sweep in
 ``reset_transfer``, the mutant check again caught 29 of 30 and 18 of 20,
 with the same three survivors, and line and branch coverage of the twelve
 runs was 100% (1,118 lines, 505 branches), with no exclusion.

@@ -267,9 +267,20 @@ fix of every run that decided something.
      - 0
      - 17,477
      - 107,295 with 197 ties
+   * - 025
+     - 39cea05, from a fresh clone by ``make signoff``
+     - GDS, whole sign-off (passes), project's checks, hand-off views
+       (with the script of 8f2d7b9)
+     - +8.8 (sign-off, func SS)
+     - 0 (sign-off)
+     - +3.5 (sign-off, FF)
+     - 25.6% of the die over 100%, up to 121%, no overflow
+     - 0
+     - 17,573
+     - 107,122 with 197 ties
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run
-with ``--record``; the sign-off command wrote it (run 022), and its record
+with ``--record``; the sign-off command wrote it (run 025), and its record
 check compares later whole runs with it.
 
 Records
@@ -341,3 +352,7 @@ Records
   channels and the pairs centred where the script places them;
   ``SIGNOFF FAIL`` on the VSS drop where the grid generator cut the
   triples' VSS straps back to their channels.
+- ``025-triple-straps.rst``: each narrow channel's triple as one set of
+  straps, checked after the grid is built; ``SIGNOFF PASS`` from a fresh
+  clone, with the project's checks, ``scripts/sim16.sh`` and the hand-off
+  views.
