@@ -278,6 +278,17 @@ fix of every run that decided something.
      - 0
      - 17,573
      - 107,122 with 197 ties
+   * - 026
+     - 08a4d99, from a fresh clone by ``make signoff``, with ``--release``
+     - GDS (run 025's layout byte for byte), whole sign-off with the
+       release bars (passes), project's checks, hand-off views
+     - +8.8 (sign-off, func SS)
+     - 0 (sign-off)
+     - +3.5 (sign-off, FF)
+     - as run 025
+     - 0
+     - 17,573
+     - 107,122 with 197 ties
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run
 with ``--record``; the sign-off command wrote it (run 025), and its record
@@ -356,3 +367,6 @@ Records
   straps, checked after the grid is built; ``SIGNOFF PASS`` from a fresh
   clone, with the project's checks, ``scripts/sim16.sh`` and the hand-off
   views.
+- ``026-release.rst``: run 025's layout built again on a new machine and
+  the sign-off with ``--release``, ``SIGNOFF PASS`` with the record check
+  equal to ``signoff.csv``; CI from a fresh clone with an empty HOME.
