@@ -653,7 +653,8 @@ fields read 0, and writes to them are ignored. Every field is reset by
      - ``T[p].zero`` in bits 15:0 and ``T[p].one`` in bits 31:16
 
 ``SIGN_BIAS``, ``LAMBDA`` and ``PROB`` form the shadow set. ``LEAD_LIMIT``
-acts at once. A value below 2 acts as 2. With the reset value the
+acts at once. A value below 2 acts as 2. At ``SATD_PIXELS`` = 32 an odd
+value from 3 to 127 must not be written. With the reset value the
 prediction stream may fill the whole ring.
 
 Register port protocol
@@ -890,18 +891,15 @@ acting as 2. With a sender that never leaves a write cycle idle, ``h``
 therefore settles at ``LEAD_LIMIT`` - 1 at 32 pixels, where a read comes
 with every write, and at ``LEAD_LIMIT`` at 16, where the reads fall between
 the writes. It stops at 512 at 32 pixels and 513 at 16, so a
-``LEAD_LIMIT`` of 513 or more, the reset value included, acts as 513. The
-first beat of a depth waits for a free slot, and a slot is freed by the
-last read of its depth, so at most four depths are written beyond the one
-being read.
+``LEAD_LIMIT`` of 513 or more, the reset value included, gives the figures
+of 513. The first beat of a depth waits for a free slot, and a slot is
+freed by the last read of its depth, so at most four depths are written
+beyond the one being read.
 
 At 32 pixels a read also waits a cycle when the write of the same cycle
 goes to its bank, which raises an even ``h`` by one while the write and the
 read are in one depth. A single idle cycle between beats therefore leaves
-an odd ``h`` as it was, and two in a row lower it by two. An odd
-``LEAD_LIMIT`` from 3 to 127 gives ``h`` = ``LEAD_LIMIT``, and
-``pred_ready`` then admits a beat only every other cycle while the write
-and the read are in one depth, until an idle cycle lowers ``h`` by one.
+an odd ``h`` as it was, and two in a row lower it by two.
 
 After a pause of the reads long enough to reach the limit, every later
 depth takes the following number of cycles, until idle cycles of the
@@ -917,7 +915,7 @@ prediction stream lower ``h``.
      - 23
      - 26
    * - 3
-     - 25
+     - not allowed
      - 28
    * - 4
      - 25
